@@ -1,0 +1,198 @@
+..
+   ------------------------------------------------------------------
+   interface.rst : ports, streams, registers and resets
+   ------------------------------------------------------------------
+
+=============================================
+Cholesky precoder hard macro: interface
+=============================================
+
+1 Ports
+=======
+
+Every port name starts with its interface's prefix. The table lists all
+ports. Directions are seen from the block.
+
+=================  =====  ======  ==========  ===========================================
+Port               Dir    Width   Clock       Function
+=================  =====  ======  ==========  ===========================================
+core_clk           in     1                   Core clock, 1.0 GHz
+core_rst_n         in     1       async       Core reset, active low
+cfg_clk            in     1                   Register port clock, 250 MHz
+cfg_rst_n          in     1       async       Register port reset, active low
+chan_valid         in     1       core_clk    Channel beat valid
+chan_first         in     1       core_clk    First beat of a slot
+chan_slot          in     2       core_clk    Slot number, valid with chan_first
+chan_data          in     96      core_clk    Four complex channel samples
+chan_ready         out    1       core_clk    Channel beat accepted
+sym_in_valid       in     1       core_clk    Symbol beat valid
+sym_in_first       in     1       core_clk    First beat of a slot
+sym_in_slot        in     2       core_clk    Slot number, valid with sym_in_first
+sym_in_data        in     64      core_clk    Two complex layer symbols
+sym_in_ready       out    1       core_clk    Symbol beat accepted
+sym_out_valid      out    1       core_clk    Output beat valid
+sym_out_first      out    1       core_clk    First output beat of a slot
+sym_out_data       out    64      core_clk    Two complex output symbols
+sym_out_ready      in     1       core_clk    Output beat accepted
+reg_req            in     1       cfg_clk     Register request
+reg_write          in     1       cfg_clk     1 for a write, 0 for a read
+reg_addr           in     6       cfg_clk     Register address
+reg_wdata          in     32      cfg_clk     Write data
+reg_ack            out    1       cfg_clk     Request done, one cycle
+reg_rdata          out    32      cfg_clk     Read data, valid with reg_ack
+scan_en            in     1       both        Scan shift enable
+scan_in            in     8       both        Scan chain inputs
+scan_out           out    8       both        Scan chain outputs
+=================  =====  ======  ==========  ===========================================
+
+2 Streams
+=========
+
+All three streams use valid and ready. A beat transfers at a rising edge
+of core_clk at which both are high. The source holds a beat stable until
+it transfers. The block's ready outputs do not depend on the data inputs.
+
+2.1 Channel
+-----------
+
+A beat carries four complex samples of one antenna. Sample n (0 to 3) is
+in chan_data[24n+23:24n], with the 12-bit signed real part in the low half.
+Beat 2 ant holds layers 0 to 3 and beat 2 ant + 1 layers 4 to 7 of antenna
+ant. An anchor is 128 beats (antennas 0 to 63), and a slot is N anchors in
+order, N being the ANCHORS register sampled at the slot's first beat.
+chan_first and chan_slot mark the slot's first beat.
+
+The block accepts one beat every second cycle at most. chan_ready falls
+when both channel-bank pairs are full, and stays low while a slot must
+start and CHAN_ENABLE is 0.
+
+2.2 Symbol input
+----------------
+
+A beat carries two complex 16-bit symbols. Beat q (0 to 3) of a
+tone-symbol holds layer 2q in sym_in_data[31:0] and layer 2q + 1 in
+sym_in_data[63:32], real part in the low 16 bits of each. A slot is
+SYMBOLS symbols, and each symbol is TONES tones in ascending order from
+tone 0: tones 0 to TONES - 1 of symbol 0 come first, then those of symbol
+1. sym_in_first and sym_in_slot mark beat 0 of tone 0 of symbol 0.
+
+The block sustains one tone-symbol (four beats) every 32 cycles. At a slot
+start sym_in_ready stays low until a complete factor set exists (section
+5.2 of the specification) and while SYM_ENABLE is 0.
+
+2.3 Symbol output
+-----------------
+
+The output has the format of the input. The tone-symbols leave in the
+order in which they were accepted, four beats each, and sym_out_first marks
+the first beat of each solved slot. Dropped tone-symbols give no output.
+While sym_out_ready is low the lanes fill and sym_in_ready then falls.
+
+3 Register port
+===============
+
+3.1 Protocol
+------------
+
+The port performs a request at the first rising edge of cfg_clk at which
+reg_req is high and reg_ack is low. reg_ack is high for the next cycle,
+and reg_rdata holds the read data in that cycle (zero after a write). The
+requester holds reg_write, reg_addr and reg_wdata from the rise of reg_req
+until reg_ack is high. It may present the next request in the cycle after
+reg_ack, so one access takes two cycles at most rate.
+
+3.2 Register map
+----------------
+
+Reads return the value held on the cfg side, which the core uses from its
+next slot start on (specification section 5.1). Unlisted addresses read
+zero and ignore writes. The table lists the registers.
+
+=======  ==============  ====  =====  ========  ==================================================
+Addr     Name            Bits  Acc    Reset     Function
+=======  ==============  ====  =====  ========  ==================================================
+0x00     CONTROL         0     RW     0         CHAN_ENABLE: channel slots may start
+                         1     RW     0         SYM_ENABLE: symbol slots may start
+                         2     RW     0         CLEAR_ERRORS: while 1, STATUS bits are held at 0
+0x01     REGULARIZATION  23:0  RW     0         Added to each Gram diagonal
+0x02     ANCHORS         5:0   RW     35        N, anchors per slot; writes clamp to 2 to 36
+0x03     TONES           9:0   RW     819       Tones per symbol; writes clamp to 1 to 864
+0x04     SYMBOLS         3:0   RW     14        Symbols per slot; writes clamp to 1 to 15
+0x05     OUTPUT_SHIFT    4:0   RW     0         SHIFT of specification section 4.8
+0x08     STATUS          0     RO     0         CHAN_FRAME_ERROR, sticky
+                         1     RO     0         SYM_FRAME_ERROR, sticky
+                         2     RO     0         SLOT_DISCARD, sticky
+0x0F     ID              31:0  RO     43500001  Block identifier and version
+=======  ==============  ====  =====  ========  ==================================================
+
+STATUS shows the core's flags as last returned by the status crossing, a
+few cycles of each clock behind the event. The flags are cleared by a core
+reset and held at zero while the core's CLEAR_ERRORS is 1.
+
+4 Resets
+========
+
+4.1 Core reset
+--------------
+
+core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid at once.
+At the first rising edge of core_clk in reset every core register is
+cleared: all factor sets, partial slots, tone-symbols in flight and the
+core's copy of the configuration are lost, and both factor pairs are free.
+The register port is not affected and keeps its values. After core_rst_n
+rises, the core leaves reset at the second rising edge of core_clk. It
+then asks the cfg side for the bundle again, and keeps chan_ready and
+sym_in_ready low until it holds a bundle taken since its reset. Both
+streams then restart at a slot start, and slot matching (specification
+section 5.2) pairs the streams again.
+
+4.2 Register port reset
+-----------------------
+
+cfg_rst_n low drops reg_ack at once and returns every register to its
+reset value at the first rising edge of cfg_clk in reset. A request in
+progress is lost. The core keeps its last bundle and keeps working. After
+cfg_rst_n rises the port leaves reset at the second rising edge of
+cfg_clk and sends the reset values to the core as a new bundle. The core
+takes them at its next slot starts, so with both enables at 0 it stops
+between slots.
+
+4.3 Minimum length
+------------------
+
+Each reset must stay low for at least 4 rising edges of its own clock.
+The synchronous reset needs one edge, the crossing's synchronizers two to
+flush, and one more covers the synchronizer's own release. The two resets
+may overlap in any way.
+
+5 Requests that meet
+====================
+
+The table gives the outcome wherever two requests can meet on one
+register or resource.
+
+======================================================  ==============================================
+Case                                                    Outcome
+======================================================  ==============================================
+Register write while slots are in progress              The new value applies from the next slot start
+                                                        on each stream. A slot start in the same few
+                                                        cycles takes either the old or the new bundle,
+                                                        never a mix
+Two writes to one register before the core samples      The core takes the last value written, or the
+                                                        earlier one for slots that start in between
+Read of a register just written                         Returns the new value
+cfg reset during a bundle transfer                      The crossing register does not change while
+                                                        the core can sample it, and the reset values
+                                                        follow as a new bundle
+core reset during a bundle transfer                     The transfer completes, and the core takes a
+                                                        fresh bundle after its reset
+Symbol slot start with the next slot's factors not      sym_in_ready stays low until they are complete
+ready
+Factor set complete while both pairs hold live slots    Cannot happen: the factor pipeline waits for a
+                                                        free pair, and the channel stream stalls
+Framing error on chan_first or sym_in_first             Specification section 5.3
+Slot numbers that differ                                Specification section 5.2
+Back-pressure on sym_out                                Lanes stall, then sym_in_ready falls. No beat
+                                                        is lost or reordered
+Back-pressure on chan or sym_in (source not valid)      The block waits. Gaps of any length are allowed
+======================================================  ==============================================

@@ -1,0 +1,27 @@
+// ------------------------------------------------------------------
+// fakeram_256x128.v : simulation model of the 256x128 SRAM macro
+// ------------------------------------------------------------------
+module fakeram_256x128 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [7:0]  addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // Read data after a write is the old word, and unknown when not enabled
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule

@@ -51,6 +51,8 @@ scan_out           out    8       both        Scan chain outputs
 All three streams use valid and ready. A beat transfers at a rising edge
 of core_clk at which both are high. The source holds a beat stable until
 it transfers. The block's ready outputs do not depend on the data inputs.
+A core reset is the one exception: it withdraws sym_out_valid with the beat
+untransferred.
 
 2.1 Channel
 -----------
@@ -104,9 +106,12 @@ reg_ack, so one access takes two cycles at most rate.
 3.2 Register map
 ----------------
 
-Reads return the value held on the cfg side, which the core uses from its
-next slot start on (specification section 5.1). Unlisted addresses read
-zero and ignore writes. The table lists the registers.
+Reads return the value held on the cfg side. The core uses it from its
+next slot start on (specification section 5.1), except CLEAR_ERRORS, which
+acts as soon as the core holds the bundle. A write takes the register's
+field bits and then clamps them, so 0x40 written to ANCHORS gives 2.
+Unlisted addresses read zero and ignore writes. The table lists the
+registers.
 
 =======  ==============  ====  =====  ========  ==================================================
 Addr     Name            Bits  Acc    Reset     Function
@@ -122,8 +127,10 @@ Addr     Name            Bits  Acc    Reset     Function
 0x08     STATUS          0     RO     0         CHAN_FRAME_ERROR, sticky
                          1     RO     0         SYM_FRAME_ERROR, sticky
                          2     RO     0         SLOT_DISCARD, sticky
-0x0F     ID              31:0  RO     43500001  Block identifier and version
+0x0F     ID              31:0  RO     see note  Block identifier and version
 =======  ==============  ====  =====  ========  ==================================================
+
+ID reads 0x4350_0001.
 
 STATUS shows the core's flags as last returned by the status crossing, a
 few cycles of each clock behind the event. The flags are cleared by a core
@@ -136,8 +143,9 @@ reset and held at zero while the core's CLEAR_ERRORS is 1.
 --------------
 
 core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid at once.
-At the first rising edge of core_clk in reset every core register is
-cleared: all factor sets, partial slots, tone-symbols in flight and the
+A transfer at an edge less than about 100 ps after core_rst_n falls may or
+may not be taken, and is lost either way. By the second rising edge of
+core_clk in reset every core register is cleared: all factor sets, partial slots, tone-symbols in flight and the
 core's copy of the configuration are lost, and both factor pairs are free.
 The register port is not affected and keeps its values. After core_rst_n
 rises, the core leaves reset at the second rising edge of core_clk. It
@@ -150,10 +158,13 @@ section 5.2) pairs the streams again.
 -----------------------
 
 cfg_rst_n low drops reg_ack at once and returns every register to its
-reset value at the first rising edge of cfg_clk in reset. A request in
-progress is lost. The core keeps its last bundle and keeps working. After
+reset value by the second rising edge of cfg_clk in reset. A request in
+progress is lost. The crossing register keeps its value through the reset,
+and loads again only after the core has let go of the last bundle. The core keeps its last bundle and keeps working. After
 cfg_rst_n rises the port leaves reset at the second rising edge of
-cfg_clk and sends the reset values to the core as a new bundle. The core
+cfg_clk and sends the reset values to the core as a new bundle. A request
+held high through the reset is performed at the first edge after that,
+with reg_ack high in the following cycle. The core
 takes them at its next slot starts, so with both enables at 0 it stops
 between slots.
 
@@ -161,8 +172,9 @@ between slots.
 ------------------
 
 Each reset must stay low for at least 4 rising edges of its own clock.
-The synchronous reset needs one edge, the crossing's synchronizers two to
-flush, and one more covers the synchronizer's own release. The two resets
+A reset that falls just before an edge reaches the synchronous registers
+only at the next one, so two edges clear every register. The remaining two
+flush the crossing's synchronizers, which have no reset. The two resets
 may overlap in any way.
 
 5 Requests that meet

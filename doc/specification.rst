@@ -51,9 +51,11 @@ One tone-symbol, each lane           initiation interval                       3
 Symbols of one slot                  819 x 14 x 32                             366,912
 ===================================  ========================================  ==========
 
-The anchor path therefore has 10 times the slack of the symbol path. The
-next slot's factors are complete long before the current slot's last
-symbol, so the symbol stream only stalls at the first slot after reset.
+The anchor path needs 46,432 of the slot's 500,000 cycles and the symbol
+path 366,912, and at the register limits (N = 36, TONES = 864, SYMBOLS =
+15) they need 47,744 and 414,720. The next slot's factors are therefore
+complete long before the current slot's last symbol, so the symbol stream
+stalls only at the first slot after reset.
 
 3 Units
 =======
@@ -217,8 +219,8 @@ rsqrt(d) approximates 2\ :sup:`12` / sqrt(d / 2\ :sup:`15`) for d from 1 to
 5. y1 = rne(y0 c, 15).
 6. rsqrt(d) = satu16(rne(y1 2\ :sup:`h`, 2)).
 
-The result has about 14 correct bits. A pivot below 128 (1/256 of full
-scale) saturates the reciprocal at 65,535.
+The worst relative error is 1.75e-4 (about 12.5 bits). A pivot below 128
+(1/256 of full scale) saturates the reciprocal at 65,535.
 
 4.6 Interpolation
 -----------------
@@ -294,8 +296,10 @@ progress.
 
 Each stream carries a 2-bit slot number with its first beat (chan_slot,
 sym_in_slot). The factor set of a slot keeps its channel slot number c.
-When the symbol side starts slot s it waits for the oldest complete factor
-set and compares d = (c - s) mod 4.
+Both sources number their slots consecutively modulo 4, and both streams
+carry every slot. When the symbol side starts slot s it waits for the
+oldest factor set that is complete and not yet taken by a symbol slot, and
+compares d = (c - s) mod 4.
 
 =====  ===============================================================
 d      Outcome
@@ -310,19 +314,26 @@ d      Outcome
 
 Both outcomes other than 0 set SLOT_DISCARD. After a core reset in
 mid-traffic both streams resume in mid-slot. The block then drops whole
-slots on either stream until the numbers match again, so symbols always
-meet the channel of their own slot.
+slots on either stream until the numbers match again, so symbols meet the
+channel of their own slot as long as the two streams are less than three
+slots apart.
+
+Beats dropped after a core reset set the frame error flags of section 5.3,
+because the streams resume in mid-slot. Software clears them with
+CLEAR_ERRORS.
 
 5.3 Framing errors
 ------------------
 
 A channel beat without chan_first where a slot must start is dropped and
 sets CHAN_FRAME_ERROR. A beat with chan_first in mid-slot sets
-CHAN_FRAME_ERROR, abandons the partial slot and starts a new slot. A
+CHAN_FRAME_ERROR and abandons the partial slot. It starts a new slot if
+CHAN_ENABLE is 1, and is dropped otherwise. A
 symbol beat without sym_in_first where a slot must start is dropped and
 sets SYM_FRAME_ERROR. A beat with sym_in_first in mid-slot sets
-SYM_FRAME_ERROR, ends the current slot (an incomplete tone-symbol is
-dropped without output) and starts a new slot. The factor pair of the
+SYM_FRAME_ERROR and ends the current slot (an incomplete tone-symbol is
+dropped without output). It starts a new slot if SYM_ENABLE is 1, and is
+held until a complete factor set exists. Otherwise it is dropped. The factor pair of the
 ended slot is released once its accepted tone-symbols have left lane B.
 
 6 Clocks, resets and modes
@@ -373,7 +384,7 @@ for the channel estimator. The box is sized for 46% utilization of the L,
 
    0.75 W H = (cell area + macro area) / 0.46,
 
-with 8,424 um\ :sup:`2` of macros (four 16.72 x 42 um and four 16.72 x 84 um).
+with 8,427 um\ :sup:`2` of macros (four 16.72 x 42 um and four 16.72 x 84 um).
 The cell area and the resulting box are recorded in runs/ from the first
 synthesis and frozen at RTL freeze.
 

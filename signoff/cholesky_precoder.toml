@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# cholesky_precoder.toml : sign-off configuration of the block
+# ------------------------------------------------------------------
+include = "signoff/cholesky_precoder.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"

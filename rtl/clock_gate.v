@@ -8,7 +8,7 @@ module clock_gate (
   output wire gated_clk
 );
 
-  ICGx1_ASAP7_75t_L cell (
+  ICGx1_ASAP7_75t_L gate (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (test_enable),

@@ -1,0 +1,212 @@
+// ------------------------------------------------------------------
+// gram_element.v : complex multiply-accumulate element of the Gram array
+// ------------------------------------------------------------------
+module gram_element #(
+  parameter ELEMENT  = 0,
+  parameter ELEMENTS = 2
+) (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         scan_en,
+  input  wire         advance,
+  input  wire [191:0] row,
+  input  wire [4:0]   issue_entry,
+  input  wire         add_regularization,
+  input  wire [23:0]  regularization,
+  input  wire         restart,
+  output wire [63:0]  head,
+  output wire [63:0]  sum
+);
+
+  localparam ENTRIES = 36 / ELEMENTS;
+
+  // Entry g is G(i,i) for g < 8, then the off-diagonal entries row by row
+  function [5:0] entry_position;
+    input integer entry;
+    integer i;
+    integer j;
+    integer count;
+    begin
+      entry_position = 6'd0;
+      if (entry < 8) begin
+        entry_position = entry * 9;
+      end
+      count = 8;
+      for (i = 1; i < 8; i = i + 1) begin
+        for (j = 0; j < i; j = j + 1) begin
+          if (count == entry) begin
+            entry_position = i * 8 + j;
+          end
+          count = count + 1;
+        end
+      end
+    end
+  endfunction
+
+  // ==================================================================
+  // Clock gate
+  // ==================================================================
+
+  wire gated_clk;
+
+  clock_gate gate (
+    .clk         (clk),
+    .enable      (advance | rst),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // ==================================================================
+  // Operand select
+  // ==================================================================
+
+  wire [3*ENTRIES-1:0] left_table;
+  wire [3*ENTRIES-1:0] right_table;
+
+  genvar c;
+  generate
+    for (c = 0; c < ENTRIES; c = c + 1) begin : map
+      localparam [5:0] POSITION = entry_position(c * ELEMENTS + ELEMENT);
+      assign left_table[3*c+2:3*c] = POSITION[5:3];
+      assign right_table[3*c+2:3*c] = POSITION[2:0];
+    end
+  endgenerate
+
+  reg [2:0]  left_layer;
+  reg [2:0]  right_layer;
+  reg [23:0] left_sample;
+  reg [23:0] right_sample;
+
+  // AND-OR selects, smaller than the shifters of variable part-selects
+  integer slot;
+  integer layer;
+
+  always @(*) begin
+    left_layer = 3'd0;
+    right_layer = 3'd0;
+    for (slot = 0; slot < ENTRIES; slot = slot + 1) begin
+      if (issue_entry == slot) begin
+        left_layer = left_layer | left_table[3*slot +: 3];
+        right_layer = right_layer | right_table[3*slot +: 3];
+      end
+    end
+  end
+
+  always @(*) begin
+    left_sample = 24'd0;
+    right_sample = 24'd0;
+    for (layer = 0; layer < 8; layer = layer + 1) begin
+      if (left_layer == layer) begin
+        left_sample = left_sample | row[24*layer +: 24];
+      end
+      if (right_layer == layer) begin
+        right_sample = right_sample | row[24*layer +: 24];
+      end
+    end
+  end
+
+  reg signed [11:0] a_re;
+  reg signed [11:0] a_im;
+  reg signed [11:0] b_re;
+  reg signed [11:0] b_im;
+
+  always @(posedge gated_clk) begin
+    a_re <= left_sample[11:0];
+    a_im <= left_sample[23:12];
+    b_re <= right_sample[11:0];
+    b_im <= right_sample[23:12];
+  end
+
+  // ==================================================================
+  // Partial products
+  // ==================================================================
+
+  // b is split into an unsigned low half and a signed high half of 6 bits
+  wire signed [6:0] b_re_low;
+  wire signed [6:0] b_im_low;
+  wire signed [5:0] b_re_high;
+  wire signed [5:0] b_im_high;
+
+  assign b_re_low = {1'b0, b_re[5:0]};
+  assign b_im_low = {1'b0, b_im[5:0]};
+  assign b_re_high = b_re[11:6];
+  assign b_im_high = b_im[11:6];
+
+  wire signed [19:0] real_low_next;
+  wire signed [19:0] real_high_next;
+  wire signed [19:0] imag_low_next;
+  wire signed [19:0] imag_high_next;
+
+  assign real_low_next = a_re * b_re_low + a_im * b_im_low;
+  assign real_high_next = a_re * b_re_high + a_im * b_im_high;
+  assign imag_low_next = a_re * b_im_low - a_im * b_re_low;
+  assign imag_high_next = a_re * b_im_high - a_im * b_re_high;
+
+  reg signed [19:0] real_low;
+  reg signed [19:0] real_high;
+  reg signed [19:0] imag_low;
+  reg signed [19:0] imag_high;
+
+  always @(posedge gated_clk) begin
+    real_low <= real_low_next;
+    real_high <= real_high_next;
+    imag_low <= imag_low_next;
+    imag_high <= imag_high_next;
+  end
+
+  // ==================================================================
+  // Product register
+  // ==================================================================
+
+  wire signed [25:0] regularization_term;
+  wire signed [25:0] product_real_next;
+  wire signed [24:0] product_imag_next;
+
+  assign regularization_term = add_regularization ? {2'b00, regularization} : 26'd0;
+  assign product_real_next = real_low + (real_high <<< 6) + regularization_term;
+  assign product_imag_next = imag_low + (imag_high <<< 6);
+
+  reg signed [25:0] product_real;
+  reg signed [24:0] product_imag;
+
+  always @(posedge gated_clk) begin
+    product_real <= product_real_next;
+    product_imag <= product_imag_next;
+  end
+
+  // ==================================================================
+  // Accumulator ring
+  // ==================================================================
+
+  // The head feeds the adders directly, and the sum enters at the tail
+  reg  [64*ENTRIES-1:0] ring;
+  wire [31:0]           product_real_wide;
+  wire [31:0]           product_imag_wide;
+  wire [31:0]           sum_real;
+  wire [31:0]           sum_imag;
+  wire [63:0]           tail;
+
+  assign product_real_wide = {{6{product_real[25]}}, product_real};
+  assign product_imag_wide = {{7{product_imag[24]}}, product_imag};
+
+  prefix_adder32 real_adder (
+    .a   (ring[31:0]),
+    .b   (product_real_wide),
+    .sum (sum_real)
+  );
+
+  prefix_adder32 imag_adder (
+    .a   (ring[63:32]),
+    .b   (product_imag_wide),
+    .sum (sum_imag)
+  );
+
+  assign sum = {sum_imag, sum_real};
+  assign head = ring[63:0];
+  assign tail = restart ? {product_imag_wide, product_real_wide} : sum;
+
+  always @(posedge gated_clk) begin
+    ring <= {tail, ring[64*ENTRIES-1:64]};
+  end
+
+endmodule

@@ -1,0 +1,146 @@
+// ------------------------------------------------------------------
+// rsqrt.v : pipelined reciprocal square root of a pivot
+// ------------------------------------------------------------------
+module rsqrt (
+  input  wire        clk,
+  input  wire [14:0] pivot,
+  output reg  [15:0] reciprocal
+);
+
+  // ==================================================================
+  // Stage 1: normalize and look up the seed
+  // ==================================================================
+
+  reg  [2:0]  shift_next;
+  wire [14:0] mantissa_next;
+  wire [15:0] seed_next;
+  wire [15:0] square_next;
+
+  always @(*) begin
+    if (|pivot[14:13]) begin
+      shift_next = 3'd0;
+    end else if (|pivot[12:11]) begin
+      shift_next = 3'd1;
+    end else if (|pivot[10:9]) begin
+      shift_next = 3'd2;
+    end else if (|pivot[8:7]) begin
+      shift_next = 3'd3;
+    end else if (|pivot[6:5]) begin
+      shift_next = 3'd4;
+    end else if (|pivot[4:3]) begin
+      shift_next = 3'd5;
+    end else if (|pivot[2:1]) begin
+      shift_next = 3'd6;
+    end else begin
+      shift_next = 3'd7;
+    end
+  end
+
+  assign mantissa_next = pivot << {shift_next, 1'b0};
+
+  rsqrt_table table_lookup (
+    .index      (mantissa_next[14:8]),
+    .y0         (seed_next),
+    .y0_squared (square_next)
+  );
+
+  reg [2:0]  stage1_shift;
+  reg [14:0] stage1_mantissa;
+  reg [15:0] stage1_seed;
+  reg [15:0] stage1_square;
+
+  always @(posedge clk) begin
+    stage1_shift <= shift_next;
+    stage1_mantissa <= mantissa_next;
+    stage1_seed <= seed_next;
+    stage1_square <= square_next;
+  end
+
+  // ==================================================================
+  // Stage 2: m q in halves
+  // ==================================================================
+
+  reg [2:0]  stage2_shift;
+  reg [15:0] stage2_seed;
+  reg [22:0] stage2_low;
+  reg [22:0] stage2_high;
+
+  always @(posedge clk) begin
+    stage2_shift <= stage1_shift;
+    stage2_seed <= stage1_seed;
+    stage2_low <= stage1_mantissa * stage1_square[7:0];
+    stage2_high <= stage1_mantissa * stage1_square[15:8];
+  end
+
+  // ==================================================================
+  // Stage 3: Newton factor before rounding
+  // ==================================================================
+
+  // c = 3 * 2^14 - rne(m q, 15) equals rne(3 * 2^29 - m q, 15), because
+  // 3 * 2^14 is even and round half to even is symmetric.
+  reg [2:0]  stage3_shift;
+  reg [15:0] stage3_seed;
+  reg [31:0] stage3_factor;
+
+  always @(posedge clk) begin
+    stage3_shift <= stage2_shift;
+    stage3_seed <= stage2_seed;
+    stage3_factor <= 32'd1610612736 - {9'd0, stage2_low} - {1'b0, stage2_high, 8'd0};
+  end
+
+  // ==================================================================
+  // Stage 4: y0 c in halves
+  // ==================================================================
+
+  // The rounding increment of c enters as one more multiple of y0
+  wire [16:0] factor_floor;
+  wire        factor_round_up;
+
+  assign factor_floor = stage3_factor[31:15];
+  assign factor_round_up = stage3_factor[14] & ((|stage3_factor[13:0]) | stage3_factor[15]);
+
+  reg [2:0]  stage4_shift;
+  reg [25:0] stage4_low;
+  reg [23:0] stage4_high;
+
+  always @(posedge clk) begin
+    stage4_shift <= stage3_shift;
+    stage4_low <= stage3_seed * factor_floor[8:0] + (factor_round_up ? {10'd0, stage3_seed} : 26'd0);
+    stage4_high <= stage3_seed * factor_floor[16:9];
+  end
+
+  // ==================================================================
+  // Stage 5: first Newton estimate
+  // ==================================================================
+
+  wire [32:0] estimate_product;
+  wire        estimate_round_up;
+
+  assign estimate_product = {7'd0, stage4_low} + {stage4_high, 9'd0};
+  assign estimate_round_up = estimate_product[14] & ((|estimate_product[13:0]) | estimate_product[15]);
+
+  reg [2:0]  stage5_shift;
+  reg [17:0] stage5_estimate;
+
+  always @(posedge clk) begin
+    stage5_shift <= stage4_shift;
+    stage5_estimate <= estimate_product[32:15] + {17'd0, estimate_round_up};
+  end
+
+  // ==================================================================
+  // Stage 6: denormalize, round and saturate
+  // ==================================================================
+
+  wire [24:0] scaled;
+  wire        scaled_round_up;
+  wire [23:0] rounded;
+
+  assign scaled = {7'd0, stage5_estimate} << stage5_shift;
+  assign scaled_round_up = scaled[1] & (scaled[0] | scaled[2]);
+  assign rounded = scaled[24:2] + {22'd0, scaled_round_up};
+
+  always @(posedge clk) begin
+    reciprocal <= (|rounded[23:16]) ? 16'hffff : rounded[15:0];
+  end
+
+endmodule

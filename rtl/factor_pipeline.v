@@ -353,11 +353,12 @@ module factor_pipeline #(
 
   wire        lane_write_any;
   wire [5:0]  lane_entry;
-  wire [2:0]  lane_row;
-  wire [2:0]  lane_column;
-  wire [4:0]  lane_offdiag;
-  wire [31:0] lane_value;
   wire [31:0] lane_result;
+  wire [5:0]  read_entry;
+  wire [4:0]  read_index;
+  wire [2:0]  read_row;
+  wire [2:0]  read_column;
+  wire [31:0] read_value;
 
   wire [31:0] left_value;
   wire [31:0] right_value;
@@ -382,16 +383,17 @@ module factor_pipeline #(
     .issue_index (update_entry),
     .issue_left  (left_value),
     .issue_right (right_value),
+    .read_entry  (read_entry),
+    .read_index  (read_index),
+    .read_value  (read_value),
     .write       (lane_write_any),
     .write_entry (lane_entry),
-    .write_index (lane_offdiag),
-    .write_value (lane_value),
     .result      (lane_result)
   );
 
-  // current value of the entry, read in the lane's last stage
-  assign lane_row = lane_entry[5:3];
-  assign lane_column = lane_entry[2:0];
+  // current value of the entry, read a cycle before its update
+  assign read_row = read_entry[5:3];
+  assign read_column = read_entry[2:0];
 
   wire [15:0] lane_diagonal;
   wire [31:0] lane_offdiag_value;
@@ -402,17 +404,17 @@ module factor_pipeline #(
     .INDEX (3)
   ) lane_diagonal_select (
     .data     (diagonal),
-    .index    (lane_row),
+    .index    (read_row),
     .selected (lane_diagonal)
   );
 
   factor_select lane_offdiag_select (
     .data     (offdiag),
-    .index    (lane_offdiag),
+    .index    (read_index),
     .selected (lane_offdiag_value)
   );
 
-  assign lane_value = (lane_row == lane_column) ? {16'd0, lane_diagonal} : lane_offdiag_value;
+  assign read_value = (read_row == read_column) ? {16'd0, lane_diagonal} : lane_offdiag_value;
 
   // ==================================================================
   // Entry registers

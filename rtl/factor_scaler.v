@@ -19,8 +19,8 @@ module factor_scaler (
 
   reg        stage1_valid;
   reg [5:0]  stage1_tag;
-  reg signed [15:0] value_re;
-  reg signed [15:0] value_im;
+  reg [15:0] value_re;
+  reg [15:0] value_im;
 
   always @(posedge clk) begin
     value_re <= issue_value[15:0];
@@ -29,28 +29,55 @@ module factor_scaler (
   end
 
   // ==================================================================
-  // Partial products
+  // Carry-save products
   // ==================================================================
 
-  // The reciprocal is unsigned, so both halves enter as positive operands
-  wire signed [8:0] reciprocal_low;
-  wire signed [8:0] reciprocal_high;
+  // The reciprocal is unsigned, so it enters with two zero bits on top
+  wire [33:0] re_sum_next;
+  wire [33:0] re_carry_next;
+  wire [33:0] im_sum_next;
+  wire [33:0] im_carry_next;
 
-  assign reciprocal_low = {1'b0, reciprocal[7:0]};
-  assign reciprocal_high = {1'b0, reciprocal[15:8]};
+  factor_booth_sum #(
+    .TERMS   (1),
+    .A_WIDTH (16),
+    .B_WIDTH (18),
+    .WIDTH   (34)
+  ) real_part (
+    .multiplicand (value_re),
+    .multiplier   ({2'b00, reciprocal}),
+    .subtract     (1'b0),
+    .addend       (34'd0),
+    .sum          (re_sum_next),
+    .carry        (re_carry_next)
+  );
+
+  factor_booth_sum #(
+    .TERMS   (1),
+    .A_WIDTH (16),
+    .B_WIDTH (18),
+    .WIDTH   (34)
+  ) imag_part (
+    .multiplicand (value_im),
+    .multiplier   ({2'b00, reciprocal}),
+    .subtract     (1'b0),
+    .addend       (34'd0),
+    .sum          (im_sum_next),
+    .carry        (im_carry_next)
+  );
 
   reg        stage2_valid;
   reg [5:0]  stage2_tag;
-  reg signed [24:0] re_low;
-  reg signed [24:0] re_high;
-  reg signed [24:0] im_low;
-  reg signed [24:0] im_high;
+  reg [33:0] re_sum;
+  reg [33:0] re_carry;
+  reg [33:0] im_sum;
+  reg [33:0] im_carry;
 
   always @(posedge clk) begin
-    re_low <= value_re * reciprocal_low;
-    re_high <= value_re * reciprocal_high;
-    im_low <= value_im * reciprocal_low;
-    im_high <= value_im * reciprocal_high;
+    re_sum <= re_sum_next;
+    re_carry <= re_carry_next;
+    im_sum <= im_sum_next;
+    im_carry <= im_carry_next;
     stage2_tag <= stage1_tag;
   end
 
@@ -60,12 +87,12 @@ module factor_scaler (
 
   reg        stage3_valid;
   reg [5:0]  stage3_tag;
-  reg signed [33:0] product_re;
-  reg signed [33:0] product_im;
+  reg [33:0] product_re;
+  reg [33:0] product_im;
 
   always @(posedge clk) begin
-    product_re <= re_low + (re_high <<< 8);
-    product_im <= im_low + (im_high <<< 8);
+    product_re <= re_sum + re_carry;
+    product_im <= im_sum + im_carry;
     stage3_tag <= stage2_tag;
   end
 

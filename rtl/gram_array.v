@@ -99,7 +99,8 @@ module gram_array #(
     end
   end
 
-  // Bank data is registered two edges after the request
+  // Read data is captured three edges after the request, which passes
+  // the bank input register and the macro first.
   reg       fetch1_valid;
   reg       fetch2_valid;
   reg [1:0] fetch1_word;

@@ -105,10 +105,10 @@ module gram_element #(
     end
   end
 
-  reg signed [11:0] a_re;
-  reg signed [11:0] a_im;
-  reg signed [11:0] b_re;
-  reg signed [11:0] b_im;
+  reg [11:0] a_re;
+  reg [11:0] a_im;
+  reg [11:0] b_re;
+  reg [11:0] b_im;
 
   always @(posedge gated_clk) begin
     a_re <= left_sample[11:0];
@@ -118,60 +118,72 @@ module gram_element #(
   end
 
   // ==================================================================
-  // Partial products
+  // Carry-save products
   // ==================================================================
 
-  // b is split into an unsigned low half and a signed high half of 6 bits
-  wire signed [6:0] b_re_low;
-  wire signed [6:0] b_im_low;
-  wire signed [5:0] b_re_high;
-  wire signed [5:0] b_im_high;
+  wire [25:0] real_sum_next;
+  wire [25:0] real_carry_next;
+  wire [25:0] imag_sum_next;
+  wire [25:0] imag_carry_next;
 
-  assign b_re_low = {1'b0, b_re[5:0]};
-  assign b_im_low = {1'b0, b_im[5:0]};
-  assign b_re_high = b_re[11:6];
-  assign b_im_high = b_im[11:6];
+  factor_booth_sum #(
+    .TERMS   (2),
+    .A_WIDTH (12),
+    .B_WIDTH (12),
+    .WIDTH   (26)
+  ) real_part (
+    .multiplicand ({a_im, a_re}),
+    .multiplier   ({b_im, b_re}),
+    .subtract     (2'b00),
+    .addend       (26'd0),
+    .sum          (real_sum_next),
+    .carry        (real_carry_next)
+  );
 
-  wire signed [19:0] real_low_next;
-  wire signed [19:0] real_high_next;
-  wire signed [19:0] imag_low_next;
-  wire signed [19:0] imag_high_next;
+  factor_booth_sum #(
+    .TERMS   (2),
+    .A_WIDTH (12),
+    .B_WIDTH (12),
+    .WIDTH   (26)
+  ) imag_part (
+    .multiplicand ({a_im, a_re}),
+    .multiplier   ({b_re, b_im}),
+    .subtract     (2'b10),
+    .addend       (26'd0),
+    .sum          (imag_sum_next),
+    .carry        (imag_carry_next)
+  );
 
-  assign real_low_next = a_re * b_re_low + a_im * b_im_low;
-  assign real_high_next = a_re * b_re_high + a_im * b_im_high;
-  assign imag_low_next = a_re * b_im_low - a_im * b_re_low;
-  assign imag_high_next = a_re * b_im_high - a_im * b_re_high;
-
-  reg signed [19:0] real_low;
-  reg signed [19:0] real_high;
-  reg signed [19:0] imag_low;
-  reg signed [19:0] imag_high;
+  reg [25:0] real_sum;
+  reg [25:0] real_carry;
+  reg [25:0] imag_sum;
+  reg [25:0] imag_carry;
 
   always @(posedge gated_clk) begin
-    real_low <= real_low_next;
-    real_high <= real_high_next;
-    imag_low <= imag_low_next;
-    imag_high <= imag_high_next;
+    real_sum <= real_sum_next;
+    real_carry <= real_carry_next;
+    imag_sum <= imag_sum_next;
+    imag_carry <= imag_carry_next;
   end
 
   // ==================================================================
   // Product register
   // ==================================================================
 
-  wire signed [25:0] regularization_term;
-  wire signed [25:0] product_real_next;
-  wire signed [24:0] product_imag_next;
+  wire [25:0] regularization_term;
+  wire [25:0] product_real_next;
+  wire [25:0] product_imag_next;
 
   assign regularization_term = add_regularization ? {2'b00, regularization} : 26'd0;
-  assign product_real_next = real_low + (real_high <<< 6) + regularization_term;
-  assign product_imag_next = imag_low + (imag_high <<< 6);
+  assign product_real_next = real_sum + real_carry + regularization_term;
+  assign product_imag_next = imag_sum + imag_carry;
 
-  reg signed [25:0] product_real;
-  reg signed [24:0] product_imag;
+  reg [25:0] product_real;
+  reg [24:0] product_imag;
 
   always @(posedge gated_clk) begin
     product_real <= product_real_next;
-    product_imag <= product_imag_next;
+    product_imag <= product_imag_next[24:0];
   end
 
   // ==================================================================

@@ -131,10 +131,10 @@ module interp_lane #(
   reg                 request_pair;
   reg  [7:0]          request_even;
   reg  [7:0]          request_odd;
-  reg                 blend_active;
-  reg                 blend_thread;
-  reg                 blend_recip;
-  reg  [1:0]          blend_chunk;
+  reg                 blend_next;
+  reg                 blend_next_thread;
+  reg                 blend_next_recip;
+  reg  [1:0]          blend_next_chunk;
   reg                 param_event;
   reg  [TAG_W-1:0]    param_tag;
 
@@ -151,10 +151,10 @@ module interp_lane #(
     request_pair = 1'b0;
     request_even = 8'd0;
     request_odd = 8'd0;
-    blend_active = 1'b0;
-    blend_thread = 1'b0;
-    blend_recip = 1'b0;
-    blend_chunk = 2'd0;
+    blend_next = 1'b0;
+    blend_next_thread = 1'b0;
+    blend_next_recip = 1'b0;
+    blend_next_chunk = 2'd0;
     param_event = 1'b0;
     param_tag = {TAG_W{1'b0}};
     tag = {TAG_W{1'b0}};
@@ -178,21 +178,40 @@ module interp_lane #(
         end
         for (block = 0; block < 8; block = block + 1) begin
           start = block_pc(block);
-          step = pc - start - 7'd4;
+          step = {5'd0, pc[1:0] + 2'd1 - start[1:0]};
           if (pc == start) begin
             request = 1'b1;
             request_pair = tag[T_PAIR];
             request_even = tag[T_EVEN +: 8] + {4'd0, block_word(block)};
             request_odd = tag[T_ODD +: 8] + {4'd0, block_word(block)};
           end
-          if (step < 7'd4) begin
-            blend_active = 1'b1;
-            blend_thread = tag[T_THREAD];
-            blend_recip = (block == 0);
-            blend_chunk = (BACK != 0) ? ~step[1:0] : step[1:0];
+          if ((pc >= start + 7'd3) && (pc <= start + 7'd6)) begin
+            blend_next = 1'b1;
+            blend_next_thread = tag[T_THREAD];
+            blend_next_recip = (block == 0);
+            blend_next_chunk = (BACK != 0) ? ~step[1:0] : step[1:0];
           end
         end
       end
+    end
+  end
+
+  // blend steps are decoded a cycle ahead
+  reg       blend_active;
+  reg       blend_thread;
+  reg       blend_recip;
+  reg [1:0] blend_chunk;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      blend_active <= 1'b0;
+    end else if (run) begin
+      blend_active <= blend_next;
+    end
+    if (run) begin
+      blend_thread <= blend_next_thread;
+      blend_recip <= blend_next_recip;
+      blend_chunk <= blend_next_chunk;
     end
   end
 
@@ -209,14 +228,17 @@ module interp_lane #(
     if (rst) begin
       rd_en <= 1'b0;
       request_exponent_q <= 1'b0;
+      rd_pair <= 1'b0;
+      rd_addr_even <= 8'd0;
+      rd_addr_odd <= 8'd0;
     end else begin
       rd_en <= run & request;
       request_exponent_q <= request_exponent;
-    end
-    if (run && request) begin
-      rd_pair <= request_pair;
-      rd_addr_even <= request_even;
-      rd_addr_odd <= request_odd;
+      if (run && request) begin
+        rd_pair <= request_pair;
+        rd_addr_even <= request_even;
+        rd_addr_odd <= request_odd;
+      end
     end
   end
 

@@ -57,19 +57,36 @@ module rsqrt (
   end
 
   // ==================================================================
-  // Stage 2: m q in halves
+  // Stage 2: m q in carry-save form
   // ==================================================================
+
+  wire [32:0] square_sum;
+  wire [32:0] square_carry;
+
+  factor_booth_sum #(
+    .TERMS   (1),
+    .A_WIDTH (16),
+    .B_WIDTH (18),
+    .WIDTH   (33)
+  ) square_product (
+    .multiplicand ({1'b0, stage1_mantissa}),
+    .multiplier   ({2'b00, stage1_square}),
+    .subtract     (1'b0),
+    .addend       (33'd0),
+    .sum          (square_sum),
+    .carry        (square_carry)
+  );
 
   reg [2:0]  stage2_shift;
   reg [15:0] stage2_seed;
-  reg [22:0] stage2_low;
-  reg [22:0] stage2_high;
+  reg [32:0] stage2_sum;
+  reg [32:0] stage2_carry;
 
   always @(posedge clk) begin
     stage2_shift <= stage1_shift;
     stage2_seed <= stage1_seed;
-    stage2_low <= stage1_mantissa * stage1_square[7:0];
-    stage2_high <= stage1_mantissa * stage1_square[15:8];
+    stage2_sum <= square_sum;
+    stage2_carry <= square_carry;
   end
 
   // ==================================================================
@@ -80,51 +97,68 @@ module rsqrt (
   // 3 * 2^14 is even and round half to even is symmetric.
   reg [2:0]  stage3_shift;
   reg [15:0] stage3_seed;
-  reg [31:0] stage3_factor;
+  reg [32:0] stage3_factor;
 
   always @(posedge clk) begin
     stage3_shift <= stage2_shift;
     stage3_seed <= stage2_seed;
-    stage3_factor <= 32'd1610612736 - {9'd0, stage2_low} - {1'b0, stage2_high, 8'd0};
+    stage3_factor <= 33'd1610612736 - stage2_sum - stage2_carry;
   end
 
   // ==================================================================
-  // Stage 4: y0 c in halves
+  // Stage 4: y0 c in carry-save form
   // ==================================================================
 
   // The rounding increment of c enters as one more multiple of y0
   wire [16:0] factor_floor;
   wire        factor_round_up;
+  wire [32:0] estimate_sum;
+  wire [32:0] estimate_carry;
 
   assign factor_floor = stage3_factor[31:15];
   assign factor_round_up = stage3_factor[14] & ((|stage3_factor[13:0]) | stage3_factor[15]);
 
+  factor_booth_sum #(
+    .TERMS   (1),
+    .A_WIDTH (17),
+    .B_WIDTH (18),
+    .WIDTH   (33),
+    .EXTRA   (1)
+  ) estimate_product (
+    .multiplicand ({1'b0, stage3_seed}),
+    .multiplier   ({1'b0, factor_floor}),
+    .subtract     (1'b0),
+    .addend       (factor_round_up ? {17'd0, stage3_seed} : 33'd0),
+    .sum          (estimate_sum),
+    .carry        (estimate_carry)
+  );
+
   reg [2:0]  stage4_shift;
-  reg [25:0] stage4_low;
-  reg [23:0] stage4_high;
+  reg [32:0] stage4_sum;
+  reg [32:0] stage4_carry;
 
   always @(posedge clk) begin
     stage4_shift <= stage3_shift;
-    stage4_low <= stage3_seed * factor_floor[8:0] + (factor_round_up ? {10'd0, stage3_seed} : 26'd0);
-    stage4_high <= stage3_seed * factor_floor[16:9];
+    stage4_sum <= estimate_sum;
+    stage4_carry <= estimate_carry;
   end
 
   // ==================================================================
   // Stage 5: first Newton estimate
   // ==================================================================
 
-  wire [32:0] estimate_product;
+  wire [32:0] estimate_product_value;
   wire        estimate_round_up;
 
-  assign estimate_product = {7'd0, stage4_low} + {stage4_high, 9'd0};
-  assign estimate_round_up = estimate_product[14] & ((|estimate_product[13:0]) | estimate_product[15]);
+  assign estimate_product_value = stage4_sum + stage4_carry;
+  assign estimate_round_up = estimate_product_value[14] & ((|estimate_product_value[13:0]) | estimate_product_value[15]);
 
   reg [2:0]  stage5_shift;
   reg [17:0] stage5_estimate;
 
   always @(posedge clk) begin
     stage5_shift <= stage4_shift;
-    stage5_estimate <= estimate_product[32:15] + {17'd0, estimate_round_up};
+    stage5_estimate <= estimate_product_value[32:15] + {17'd0, estimate_round_up};
   end
 
   // ==================================================================

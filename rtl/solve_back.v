@@ -23,6 +23,7 @@ module solve_back (
   output wire         forward_thread,
   output wire [2:0]   forward_index,
   input  wire [31:0]  forward_data,
+  input  wire [63:0]  forward_last,
 
   // finished tone-symbols
   output reg          complete,
@@ -81,61 +82,88 @@ module solve_back (
   wire [63:0]   last_solutions;
 
   // ------------------------------------------------------------------
-  // Event decode
+  // Event decode, one cycle ahead
   // ------------------------------------------------------------------
-  reg              scale_event;
-  reg              scale_thread;
-  reg  [2:0]       scale_index;
-  reg              scale_first;
-  reg              issue_event  [0:1];
-  reg  [2:0]       issue_row    [0:1];
-  reg  [2:0]       issue_target [0:1];
+  reg              scale_event_next;
+  reg              scale_thread_next;
+  reg  [2:0]       scale_index_next;
+  reg              scale_first_next;
+  reg              issue_event_next  [0:1];
+  reg  [2:0]       issue_row_next    [0:1];
+  reg  [2:0]       issue_target_next [0:1];
 
   reg  [TAG_W-1:0] tag;
-  reg  [6:0]       pc;
-  reg  [6:0]       next_pc;
-  reg  [6:0]       distance;
+  reg  [7:0]       pc;
+  reg  [7:0]       start;
   integer          slot;
   integer          index;
   integer          row;
 
   always @(*) begin
-    scale_event = 1'b0;
-    scale_thread = 1'b0;
-    scale_index = 3'd0;
-    scale_first = 1'b0;
-    issue_event[0] = 1'b0;
-    issue_event[1] = 1'b0;
-    issue_row[0] = 3'd0;
-    issue_row[1] = 3'd0;
-    issue_target[0] = 3'd0;
-    issue_target[1] = 3'd0;
+    scale_event_next = 1'b0;
+    scale_thread_next = 1'b0;
+    scale_index_next = 3'd0;
+    scale_first_next = 1'b0;
+    issue_event_next[0] = 1'b0;
+    issue_event_next[1] = 1'b0;
+    issue_row_next[0] = 3'd0;
+    issue_row_next[1] = 3'd0;
+    issue_target_next[0] = 3'd0;
+    issue_target_next[1] = 3'd0;
     tag = {TAG_W{1'b0}};
-    pc = 7'd0;
-    next_pc = 7'd0;
-    distance = 7'd0;
+    pc = 8'd0;
+    start = 8'd0;
     for (slot = 2; slot < 4; slot = slot + 1) begin
       tag = instances[slot*TAG_W +: TAG_W];
-      pc = {slot[1:0], offset};
-      next_pc = pc + 7'd1;
+      pc = {1'b0, slot[1:0], offset} + 8'd1;
       if (tag[T_VALID]) begin
         for (index = 0; index < 8; index = index + 1) begin
-          if (pc == scale_pc(index)) begin
-            scale_event = 1'b1;
-            scale_thread = tag[T_THREAD];
-            scale_index = index[2:0];
-            scale_first = tag[T_FIRST];
+          if (pc == {1'b0, scale_pc(index)}) begin
+            scale_event_next = 1'b1;
+            scale_thread_next = tag[T_THREAD];
+            scale_index_next = index[2:0];
+            scale_first_next = tag[T_FIRST];
           end
         end
         for (row = 1; row < 8; row = row + 1) begin
-          distance = next_pc - row_start(row);
-          if (distance < row[6:0]) begin
-            issue_event[tag[T_THREAD]] = 1'b1;
-            issue_row[tag[T_THREAD]] = row[2:0];
-            issue_target[tag[T_THREAD]] = row[2:0] - 3'd1 - distance[2:0];
+          start = {1'b0, row_start(row)} - 8'd1;
+          if ((pc >= start) && (pc <= start + row[7:0] - 8'd1)) begin
+            issue_event_next[tag[T_THREAD]] = 1'b1;
+            issue_row_next[tag[T_THREAD]] = row[2:0];
+            issue_target_next[tag[T_THREAD]] = row[2:0] - 3'd1 - (pc[2:0] - start[2:0]);
           end
         end
       end
+    end
+  end
+
+  // decoded events of the cycle being executed
+  reg        scale_event;
+  reg        scale_thread;
+  reg  [2:0] scale_index;
+  reg        scale_first;
+  reg        issue_event [0:1];
+  reg  [2:0] issue_row [0:1];
+  reg  [2:0] issue_target [0:1];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      scale_event <= 1'b0;
+      issue_event[0] <= 1'b0;
+      issue_event[1] <= 1'b0;
+    end else if (run) begin
+      scale_event <= scale_event_next;
+      issue_event[0] <= issue_event_next[0];
+      issue_event[1] <= issue_event_next[1];
+    end
+    if (run) begin
+      scale_thread <= scale_thread_next;
+      scale_index <= scale_index_next;
+      scale_first <= scale_first_next;
+      issue_row[0] <= issue_row_next[0];
+      issue_row[1] <= issue_row_next[1];
+      issue_target[0] <= issue_target_next[0];
+      issue_target[1] <= issue_target_next[1];
     end
   end
 
@@ -167,7 +195,7 @@ module solve_back (
     .result (rounded_sum[31:16])
   );
 
-  assign scale_value = (scale_index == 3'd7) ? forward_data : rounded_sum;
+  assign scale_value = (scale_index == 3'd7) ? forward_last[32*scale_thread +: 32] : rounded_sum;
 
   solve_scaler scaler (
     .clk        (clk),
@@ -253,13 +281,14 @@ module solve_back (
   end
 
   // ------------------------------------------------------------------
-  // Forward results: y_7 for x_7, y_j as the start of acc j
+  // Forward results: y_j as the start of acc j
   // ------------------------------------------------------------------
   wire [2:0] add_target [0:1];
   wire [1:0] add_init;
 
-  assign forward_thread = (scale_event && scale_index == 3'd7) ? scale_thread : add_init[1];
-  assign forward_index = (scale_event && scale_index == 3'd7) ? 3'd7 : (add_init[1] ? add_target[1] : add_target[0]);
+  // The two threads start their accumulators 32 cycles apart.
+  assign forward_thread = add_init[1];
+  assign forward_index = add_init[1] ? add_target[1] : add_target[0];
 
   // ------------------------------------------------------------------
   // Reciprocals and entry queues

@@ -20,10 +20,11 @@ module solve_forward (
   // symbols of the tone at cycle 29 of its schedule
   input  wire [255:0] load_data,
 
-  // read port for the back lane
+  // read port and y_7 of both threads for the back lane
   input  wire         back_thread,
   input  wire [2:0]   back_index,
-  output wire [31:0]  back_data
+  output wire [31:0]  back_data,
+  output wire [63:0]  last_data
 );
 
   localparam TAG_W    = 35;
@@ -76,68 +77,99 @@ module solve_forward (
   wire [143:0] accumulators;
 
   assign back_data = symbols[{back_thread, back_index}];
+  assign last_data = {symbols[15], symbols[7]};
 
   // ------------------------------------------------------------------
-  // Event decode
+  // Event decode, one cycle ahead
   // ------------------------------------------------------------------
-  reg              load_event;
-  reg              load_thread;
-  reg              scale_event;
-  reg              scale_thread;
-  reg  [2:0]       scale_index;
-  reg              issue_event  [0:1];
-  reg  [2:0]       issue_row    [0:1];
-  reg  [2:0]       issue_column [0:1];
+  reg              load_event_next;
+  reg              load_thread_next;
+  reg              scale_event_next;
+  reg              scale_thread_next;
+  reg  [2:0]       scale_index_next;
+  reg              issue_event_next  [0:1];
+  reg  [2:0]       issue_row_next    [0:1];
+  reg  [2:0]       issue_column_next [0:1];
 
   reg  [TAG_W-1:0] tag;
-  reg  [6:0]       pc;
-  reg  [6:0]       next_pc;
-  reg  [6:0]       distance;
+  reg  [7:0]       pc;
+  reg  [7:0]       start;
   integer          slot;
   integer          index;
   integer          row;
 
   always @(*) begin
-    load_event = 1'b0;
-    load_thread = 1'b0;
-    scale_event = 1'b0;
-    scale_thread = 1'b0;
-    scale_index = 3'd0;
-    issue_event[0] = 1'b0;
-    issue_event[1] = 1'b0;
-    issue_row[0] = 3'd0;
-    issue_row[1] = 3'd0;
-    issue_column[0] = 3'd0;
-    issue_column[1] = 3'd0;
+    load_event_next = 1'b0;
+    load_thread_next = 1'b0;
+    scale_event_next = 1'b0;
+    scale_thread_next = 1'b0;
+    scale_index_next = 3'd0;
+    issue_event_next[0] = 1'b0;
+    issue_event_next[1] = 1'b0;
+    issue_row_next[0] = 3'd0;
+    issue_row_next[1] = 3'd0;
+    issue_column_next[0] = 3'd0;
+    issue_column_next[1] = 3'd0;
     tag = {TAG_W{1'b0}};
-    pc = 7'd0;
-    next_pc = 7'd0;
-    distance = 7'd0;
+    pc = 8'd0;
+    start = 8'd0;
     for (slot = 0; slot < 3; slot = slot + 1) begin
       tag = instances[slot*TAG_W +: TAG_W];
-      pc = {slot[1:0], offset};
-      next_pc = pc + 7'd1;
+      pc = {1'b0, slot[1:0], offset} + 8'd1;
       if (tag[T_VALID]) begin
-        if (pc == LOAD_PC) begin
-          load_event = 1'b1;
-          load_thread = tag[T_THREAD];
+        if (pc == {1'b0, LOAD_PC}) begin
+          load_event_next = 1'b1;
+          load_thread_next = tag[T_THREAD];
         end
         for (index = 0; index < 8; index = index + 1) begin
-          if (pc == scale_pc(index)) begin
-            scale_event = 1'b1;
-            scale_thread = tag[T_THREAD];
-            scale_index = index[2:0];
+          if (pc == {1'b0, scale_pc(index)}) begin
+            scale_event_next = 1'b1;
+            scale_thread_next = tag[T_THREAD];
+            scale_index_next = index[2:0];
           end
         end
         for (row = 1; row < 8; row = row + 1) begin
-          distance = next_pc - row_start(row);
-          if (distance < row[6:0]) begin
-            issue_event[tag[T_THREAD]] = 1'b1;
-            issue_row[tag[T_THREAD]] = row[2:0];
-            issue_column[tag[T_THREAD]] = distance[2:0];
+          start = {1'b0, row_start(row)} - 8'd1;
+          if ((pc >= start) && (pc <= start + row[7:0] - 8'd1)) begin
+            issue_event_next[tag[T_THREAD]] = 1'b1;
+            issue_row_next[tag[T_THREAD]] = row[2:0];
+            issue_column_next[tag[T_THREAD]] = pc[2:0] - start[2:0];
           end
         end
       end
+    end
+  end
+
+  // decoded events of the cycle being executed
+  reg        load_event;
+  reg        load_thread;
+  reg        scale_event;
+  reg        scale_thread;
+  reg  [2:0] scale_index;
+  reg        issue_event [0:1];
+  reg  [2:0] issue_row [0:1];
+  reg  [2:0] issue_column [0:1];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      load_event <= 1'b0;
+      scale_event <= 1'b0;
+      issue_event[0] <= 1'b0;
+      issue_event[1] <= 1'b0;
+    end else if (run) begin
+      load_event <= load_event_next;
+      scale_event <= scale_event_next;
+      issue_event[0] <= issue_event_next[0];
+      issue_event[1] <= issue_event_next[1];
+    end
+    if (run) begin
+      load_thread <= load_thread_next;
+      scale_thread <= scale_thread_next;
+      scale_index <= scale_index_next;
+      issue_row[0] <= issue_row_next[0];
+      issue_row[1] <= issue_row_next[1];
+      issue_column[0] <= issue_column_next[0];
+      issue_column[1] <= issue_column_next[1];
     end
   end
 

@@ -74,11 +74,12 @@ module symbol_input (
   reg              head;
   reg  [1:0]       beat;
   reg  [1:0]       kept_slot;
-  reg  [9:0]       tones;
-  reg  [3:0]       symbols;
+  reg  [9:0]       last_tone;
+  reg  [3:0]       last_symbol;
   reg  [4:0]       out_shift;
   reg              pair;
-  reg  [5:0]       anchors;
+  reg  [5:0]       last_anchor;
+  reg  [TAG_W-1:0] tone_tag;
   reg  [9:0]       tone;
   reg  [5:0]       anchor;
   reg  [4:0]       weight_index;
@@ -100,16 +101,17 @@ module symbol_input (
   wire transfer = sym_in_valid && sym_in_port_ready;
 
   // ------------------------------------------------------------------
-  // Tag of the tone being completed
+  // Tag of the tone being filled
   // ------------------------------------------------------------------
-  wire [5:0] last_anchor = anchors - 6'd1;
+  // The counters move when a tone completes and the next completion is at
+  // least three cycles later, so the tag is taken from a register.
   wire       alone = (anchor >= last_anchor);
   wire [4:0] half = alone ? last_anchor[5:1] : anchor[5:1];
   wire [7:0] base = {half, 3'b000} + {3'b000, half};
   wire [7:0] base_even = (!alone && anchor[0]) ? base + 8'd9 : base;
   wire       tone_first = (tone == 10'd0) && (symbol == 4'd0);
-  wire       tone_end = (tone == tones - 10'd1);
-  wire       tone_last = tone_end && (symbol == symbols - 4'd1);
+  wire       tone_end = (tone == last_tone);
+  wire       tone_last = tone_end && (symbol == last_symbol);
 
   wire [TAG_W-1:0] new_tag = {base, base_even, out_shift, weight_index, alone, alone ? last_anchor[0] : anchor[0], tone_last, tone_first, pair, fill, 1'b0, 1'b0, 1'b1};
 
@@ -198,9 +200,9 @@ module symbol_input (
       end else if (transfer && mode == IN_SLOT) begin
         if (beat == 2'd3) begin
           buffer_state[fill] <= COMPLETE;
-          buffer_tag[fill] <= new_tag;
+          buffer_tag[fill] <= {tone_tag[TAG_W-1:T_SLOT+1], fill, tone_tag[T_SLOT-1:0]};
           fill <= ~fill;
-          if (tone_last) begin
+          if (tone_tag[T_LAST]) begin
             mode <= START;
           end
         end else begin
@@ -218,15 +220,15 @@ module symbol_input (
     if (transfer && sym_in_first) begin
       beats[{fill, 2'd0}] <= sym_in_data;
       kept_slot <= sym_in_slot;
-      tones <= cfg_tones;
-      symbols <= cfg_symbols;
+      last_tone <= cfg_tones - 10'd1;
+      last_symbol <= cfg_symbols - 4'd1;
       out_shift <= cfg_out_shift;
     end else if (transfer && mode == IN_SLOT) begin
       beats[{fill, beat}] <= sym_in_data;
     end
     if (decide && distance == 2'd0) begin
       pair <= set_pair;
-      anchors <= set_anchors;
+      last_anchor <= set_anchors - 6'd1;
       tone <= 10'd0;
       anchor <= 6'd0;
       weight_index <= 5'd0;
@@ -246,6 +248,10 @@ module symbol_input (
         weight_index <= weight_index + 5'd1;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    tone_tag <= new_tag;
   end
 
   // ------------------------------------------------------------------

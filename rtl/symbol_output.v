@@ -45,6 +45,7 @@ module symbol_output (
       order_head <= 1'b0;
       order_next <= 1'b0;
       sym_out_valid_int <= 1'b0;
+      sym_out_first <= 1'b0;
     end else begin
       // order queue
       if (complete && done && count == 2'd1) begin
@@ -77,6 +78,7 @@ module symbol_output (
       // output register
       if (load) begin
         sym_out_valid_int <= 1'b1;
+        sym_out_first <= first[order_head] && (beat == 2'd0);
         beat <= beat + 2'd1;
       end else if (sym_out_ready) begin
         sym_out_valid_int <= 1'b0;
@@ -87,7 +89,6 @@ module symbol_output (
   always @(posedge clk) begin
     if (load) begin
       sym_out_data <= read_data;
-      sym_out_first <= first[order_head] && (beat == 2'd0);
     end
   end
 

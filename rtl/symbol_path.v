@@ -199,6 +199,7 @@ module symbol_path (
   wire        forward_thread;
   wire [2:0]  forward_index;
   wire [31:0] forward_data;
+  wire [63:0] forward_last;
 
   interp_lane #(
     .BACK (0)
@@ -241,7 +242,8 @@ module symbol_path (
     .load_data    (load_data),
     .back_thread  (forward_thread),
     .back_index   (forward_index),
-    .back_data    (forward_data)
+    .back_data    (forward_data),
+    .last_data    (forward_last)
   );
 
   // ------------------------------------------------------------------
@@ -306,6 +308,7 @@ module symbol_path (
     .forward_thread  (forward_thread),
     .forward_index   (forward_index),
     .forward_data    (forward_data),
+    .forward_last    (forward_last),
     .complete        (complete),
     .complete_thread (complete_thread),
     .complete_first  (complete_first),

@@ -47,6 +47,7 @@ module channel_ingest (
   reg        fill_pair;
   reg        fill_bank;
   reg        second_pending;
+  reg        beat_pause;
   reg [47:0] upper_half;
   reg [1:0]  pair_full;
   reg        read_pointer;
@@ -64,7 +65,9 @@ module channel_ingest (
   assign accepted = transfer & (chan_first | slot_active);
   assign frame_error = transfer & (chan_first ? slot_active : ~slot_active);
 
-  assign chan_accept_ready = ~second_pending & ~pair_full[fill_pair] & (slot_active | cfg_chan_enable);
+  // A dropped beat pauses the stream as well, so beats are taken one
+  // every second cycle at most.
+  assign chan_accept_ready = ~beat_pause & ~pair_full[fill_pair] & (slot_active | cfg_chan_enable);
 
   assign anchor_complete = second_pending & (fill_beat == 7'd127);
   assign last_anchor = (fill_anchor == slot_anchors - 6'd1);
@@ -80,9 +83,11 @@ module channel_ingest (
       fill_pair <= 1'b0;
       fill_bank <= 1'b0;
       second_pending <= 1'b0;
+      beat_pause <= 1'b0;
       chan_frame_error <= 1'b0;
     end else begin
       second_pending <= accepted;
+      beat_pause <= transfer;
       chan_frame_error <= frame_error;
 
       if (slot_start) begin

@@ -9,6 +9,7 @@ module factor_lane (
   input  wire [4:0]  issue_index,
   input  wire [31:0] issue_left,
   input  wire [31:0] issue_right,
+  output wire        read_valid,
   output wire [5:0]  read_entry,
   output wire [4:0]  read_index,
   input  wire [31:0] read_value,
@@ -101,13 +102,28 @@ module factor_lane (
 
   wire [33:0] product_re;
   wire [33:0] product_im;
-  wire [18:0] rounded_re;
-  wire [18:0] rounded_im;
+  wire        round_re;
+  wire        round_im;
 
-  assign product_re = re_sum + re_carry;
-  assign product_im = im_sum + im_carry;
-  assign rounded_re = product_re[33:15] + {18'd0, product_re[14] & ((|product_re[13:0]) | product_re[15])};
-  assign rounded_im = product_im[33:15] + {18'd0, product_im[14] & ((|product_im[13:0]) | product_im[15])};
+  prefix_adder32 #(
+    .WIDTH (34)
+  ) real_adder (
+    .a   (re_sum),
+    .b   (re_carry),
+    .sum (product_re)
+  );
+
+  prefix_adder32 #(
+    .WIDTH (34)
+  ) imag_adder (
+    .a   (im_sum),
+    .b   (im_carry),
+    .sum (product_im)
+  );
+
+  // The rounding increment is left to the subtraction of the next stage
+  assign round_re = product_re[14] & ((|product_re[13:0]) | product_re[15]);
+  assign round_im = product_im[14] & ((|product_im[13:0]) | product_im[15]);
 
   // The entry is read one cycle ahead of its update. An update of the
   // same entry in the last stage is forwarded, because it is written
@@ -115,18 +131,23 @@ module factor_lane (
   reg [5:0]  stage3_entry;
   reg [18:0] stage3_re;
   reg [18:0] stage3_im;
+  reg        stage3_round_re;
+  reg        stage3_round_im;
   reg [31:0] stage3_value;
 
   wire forward;
 
   assign forward = stage3_valid & (stage3_entry == stage2_entry);
+  assign read_valid = stage2_valid;
   assign read_entry = stage2_entry;
   assign read_index = stage2_index;
 
   always @(posedge clk) begin
     stage3_entry <= stage2_entry;
-    stage3_re <= rounded_re;
-    stage3_im <= rounded_im;
+    stage3_re <= product_re[33:15];
+    stage3_im <= product_im[33:15];
+    stage3_round_re <= round_re;
+    stage3_round_im <= round_im;
     stage3_value <= forward ? result : read_value;
   end
 
@@ -146,11 +167,27 @@ module factor_lane (
   // Update
   // ==================================================================
 
-  wire [19:0] difference_re;
-  wire [19:0] difference_im;
+  // value - (product + round) is value + ~product + ~round, one add
+  // with the inverted rounding bit as carry-in. Both operands carry the
+  // carry-in in an extra low bit.
+  wire [20:0] difference_re;
+  wire [20:0] difference_im;
 
-  assign difference_re = {{4{stage3_value[15]}}, stage3_value[15:0]} - {stage3_re[18], stage3_re};
-  assign difference_im = {{4{stage3_value[31]}}, stage3_value[31:16]} - {stage3_im[18], stage3_im};
+  prefix_adder32 #(
+    .WIDTH (21)
+  ) real_subtract (
+    .a   ({{4{stage3_value[15]}}, stage3_value[15:0], ~stage3_round_re}),
+    .b   ({~stage3_re[18], ~stage3_re, ~stage3_round_re}),
+    .sum (difference_re)
+  );
+
+  prefix_adder32 #(
+    .WIDTH (21)
+  ) imag_subtract (
+    .a   ({{4{stage3_value[31]}}, stage3_value[31:16], ~stage3_round_im}),
+    .b   ({~stage3_im[18], ~stage3_im, ~stage3_round_im}),
+    .sum (difference_im)
+  );
 
   function [15:0] saturate;
     input [19:0] value;
@@ -167,6 +204,6 @@ module factor_lane (
 
   assign write = stage3_valid;
   assign write_entry = stage3_entry;
-  assign result = {saturate(difference_im), saturate(difference_re)};
+  assign result = {saturate(difference_im[20:1]), saturate(difference_re[20:1])};
 
 endmodule

@@ -353,6 +353,7 @@ module factor_pipeline #(
 
   wire        lane_write_any;
   wire [5:0]  lane_entry;
+  wire        read_valid;
   wire [31:0] lane_result;
   wire [5:0]  read_entry;
   wire [4:0]  read_index;
@@ -383,6 +384,7 @@ module factor_pipeline #(
     .issue_index (update_entry),
     .issue_left  (left_value),
     .issue_right (right_value),
+    .read_valid  (read_valid),
     .read_entry  (read_entry),
     .read_index  (read_index),
     .read_value  (read_value),
@@ -440,10 +442,20 @@ module factor_pipeline #(
       wire lane_write;
       wire side_write;
       wire gated_clk;
+      reg  lane_hit;
 
       assign load_write = loading & (extract_entry == SLOT);
 
-      assign lane_write = lane_write_any & (lane_entry == POSITION);
+      // The lane target is decoded a cycle early, off the result path
+      always @(posedge clk) begin
+        if (rst) begin
+          lane_hit <= 1'b0;
+        end else begin
+          lane_hit <= read_valid & (read_entry == POSITION);
+        end
+      end
+
+      assign lane_write = lane_hit;
 
       if (ROW == COLUMN) begin : on_diagonal
         reg [15:0] value;

@@ -17,7 +17,14 @@ module factor_round #(
   wire             negative_overflow;
 
   assign round_up = value[SHIFT-1] & ((|value[SHIFT-2:0]) | value[SHIFT]);
-  assign total = {value[WIDTH-1], value[WIDTH-1:SHIFT]} + {{(TOTAL-1){1'b0}}, round_up};
+
+  prefix_adder32 #(
+    .WIDTH (TOTAL)
+  ) increment (
+    .a   ({value[WIDTH-1], value[WIDTH-1:SHIFT]}),
+    .b   ({{(TOTAL-1){1'b0}}, round_up}),
+    .sum (total)
+  );
 
   // saturation
   assign positive_overflow = ~total[TOTAL-1] & (|total[TOTAL-2:15]);

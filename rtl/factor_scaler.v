@@ -90,9 +90,28 @@ module factor_scaler (
   reg [33:0] product_re;
   reg [33:0] product_im;
 
+  wire [33:0] product_re_next;
+  wire [33:0] product_im_next;
+
+  prefix_adder32 #(
+    .WIDTH (34)
+  ) real_adder (
+    .a   (re_sum),
+    .b   (re_carry),
+    .sum (product_re_next)
+  );
+
+  prefix_adder32 #(
+    .WIDTH (34)
+  ) imag_adder (
+    .a   (im_sum),
+    .b   (im_carry),
+    .sum (product_im_next)
+  );
+
   always @(posedge clk) begin
-    product_re <= re_sum + re_carry;
-    product_im <= im_sum + im_carry;
+    product_re <= product_re_next;
+    product_im <= product_im_next;
     stage3_tag <= stage2_tag;
   end
 

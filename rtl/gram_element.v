@@ -175,8 +175,31 @@ module gram_element #(
   wire [25:0] product_imag_next;
 
   assign regularization_term = add_regularization ? {2'b00, regularization} : 26'd0;
-  assign product_real_next = real_sum + real_carry + regularization_term;
-  assign product_imag_next = imag_sum + imag_carry;
+
+  // The regularization enters through one 3:2 level ahead of the adder
+  wire [25:0] real_merge_sum;
+  wire [25:0] real_merge_majority;
+  wire [25:0] real_merge_carry;
+
+  assign real_merge_sum = real_sum ^ real_carry ^ regularization_term;
+  assign real_merge_majority = (real_sum & real_carry) | (real_sum & regularization_term) | (real_carry & regularization_term);
+  assign real_merge_carry = {real_merge_majority[24:0], 1'b0};
+
+  prefix_adder32 #(
+    .WIDTH (26)
+  ) real_product_adder (
+    .a   (real_merge_sum),
+    .b   (real_merge_carry),
+    .sum (product_real_next)
+  );
+
+  prefix_adder32 #(
+    .WIDTH (26)
+  ) imag_product_adder (
+    .a   (imag_sum),
+    .b   (imag_carry),
+    .sum (product_imag_next)
+  );
 
   reg [25:0] product_real;
   reg [24:0] product_imag;

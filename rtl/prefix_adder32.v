@@ -1,35 +1,52 @@
 // ------------------------------------------------------------------
-// prefix_adder32.v : 32-bit Kogge-Stone parallel-prefix adder
+// prefix_adder32.v : Kogge-Stone parallel-prefix adder, 32 bits by default
 // ------------------------------------------------------------------
 // Kogge-Stone tree after "High-performance ALU design for multicore
-// processors", section 2.2.6 (parallel-prefix adders). It has the
-// minimum of five radix-2 prefix levels with a fanout of two, which
+// processors", section 2.2.6 (parallel-prefix adders). At 32 bits it
+// has the minimum of five radix-2 prefix levels with a fanout of two, which
 // keeps the Gram accumulate loop within one cycle.
-module prefix_adder32 (
-  input  wire [31:0] a,
-  input  wire [31:0] b,
-  output wire [31:0] sum
+module prefix_adder32 #(
+  parameter WIDTH = 32
+) (
+  input  wire [WIDTH-1:0] a,
+  input  wire [WIDTH-1:0] b,
+  output wire [WIDTH-1:0] sum
 );
 
-  // level n occupies bits 32n+31:32n
-  wire [191:0] carry_generate;
-  wire [191:0] carry_propagate;
+  function integer levels;
+    input integer width;
+    integer level;
+    begin
+      levels = 0;
+      for (level = 0; level < 16; level = level + 1) begin
+        if ((1 << level) < width) begin
+          levels = level + 1;
+        end
+      end
+    end
+  endfunction
 
-  assign carry_generate[31:0] = a & b;
-  assign carry_propagate[31:0] = a ^ b;
+  localparam LEVELS = levels(WIDTH);
+
+  // level n occupies bits WIDTH*n+WIDTH-1:WIDTH*n
+  wire [WIDTH*(LEVELS+1)-1:0] carry_generate;
+  wire [WIDTH*(LEVELS+1)-1:0] carry_propagate;
+
+  assign carry_generate[WIDTH-1:0] = a & b;
+  assign carry_propagate[WIDTH-1:0] = a ^ b;
 
   // prefix levels
   genvar level;
   genvar position;
   generate
-    for (level = 0; level < 5; level = level + 1) begin : prefix
-      for (position = 0; position < 32; position = position + 1) begin : node
+    for (level = 0; level < LEVELS; level = level + 1) begin : prefix
+      for (position = 0; position < WIDTH; position = position + 1) begin : node
         if (position >= (1 << level)) begin : combine
-          assign carry_generate[32*(level+1)+position] = carry_generate[32*level+position] | (carry_propagate[32*level+position] & carry_generate[32*level+position-(1<<level)]);
-          assign carry_propagate[32*(level+1)+position] = carry_propagate[32*level+position] & carry_propagate[32*level+position-(1<<level)];
+          assign carry_generate[WIDTH*(level+1)+position] = carry_generate[WIDTH*level+position] | (carry_propagate[WIDTH*level+position] & carry_generate[WIDTH*level+position-(1<<level)]);
+          assign carry_propagate[WIDTH*(level+1)+position] = carry_propagate[WIDTH*level+position] & carry_propagate[WIDTH*level+position-(1<<level)];
         end else begin : pass
-          assign carry_generate[32*(level+1)+position] = carry_generate[32*level+position];
-          assign carry_propagate[32*(level+1)+position] = carry_propagate[32*level+position];
+          assign carry_generate[WIDTH*(level+1)+position] = carry_generate[WIDTH*level+position];
+          assign carry_propagate[WIDTH*(level+1)+position] = carry_propagate[WIDTH*level+position];
         end
       end
     end
@@ -37,6 +54,6 @@ module prefix_adder32 (
 
   // sum bits
   assign sum[0] = carry_propagate[0];
-  assign sum[31:1] = carry_propagate[31:1] ^ carry_generate[190:160];
+  assign sum[WIDTH-1:1] = carry_propagate[WIDTH-1:1] ^ carry_generate[WIDTH*LEVELS+WIDTH-2:WIDTH*LEVELS];
 
 endmodule

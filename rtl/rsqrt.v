@@ -99,10 +99,28 @@ module rsqrt (
   reg [15:0] stage3_seed;
   reg [32:0] stage3_factor;
 
+  // 3 * 2^29 - s - k is 3 * 2^29 + 2 + ~s + ~k, one 3:2 level and an add
+  wire [32:0] factor_constant;
+  wire [32:0] factor_merge_sum;
+  wire [32:0] factor_merge_majority;
+  wire [32:0] factor_next;
+
+  assign factor_constant = 33'd1610612738;
+  assign factor_merge_sum = factor_constant ^ ~stage2_sum ^ ~stage2_carry;
+  assign factor_merge_majority = (factor_constant & ~stage2_sum) | (factor_constant & ~stage2_carry) | (~stage2_sum & ~stage2_carry);
+
+  prefix_adder32 #(
+    .WIDTH (33)
+  ) factor_adder (
+    .a   (factor_merge_sum),
+    .b   ({factor_merge_majority[31:0], 1'b0}),
+    .sum (factor_next)
+  );
+
   always @(posedge clk) begin
     stage3_shift <= stage2_shift;
     stage3_seed <= stage2_seed;
-    stage3_factor <= 33'd1610612736 - stage2_sum - stage2_carry;
+    stage3_factor <= factor_next;
   end
 
   // ==================================================================
@@ -150,7 +168,15 @@ module rsqrt (
   wire [32:0] estimate_product_value;
   wire        estimate_round_up;
 
-  assign estimate_product_value = stage4_sum + stage4_carry;
+
+  prefix_adder32 #(
+    .WIDTH (33)
+  ) estimate_adder (
+    .a   (stage4_sum),
+    .b   (stage4_carry),
+    .sum (estimate_product_value)
+  );
+
   assign estimate_round_up = estimate_product_value[14] & ((|estimate_product_value[13:0]) | estimate_product_value[15]);
 
   reg [2:0]  stage5_shift;

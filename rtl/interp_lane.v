@@ -172,7 +172,7 @@ module interp_lane #(
           request_even = tag[T_EVEN +: 8];
           request_odd = tag[T_ODD +: 8];
         end
-        if (pc == PARAM_PC) begin
+        if (pc == PARAM_PC - 7'd1) begin
           param_event = 1'b1;
           param_tag = tag;
         end
@@ -303,25 +303,41 @@ module interp_lane #(
   // ------------------------------------------------------------------
   // Per-thread blend parameters
   // ------------------------------------------------------------------
+  reg                param_hit;
+  reg  [TAG_W-1:0]   param_source;
+
+  // the parameter cycle is decoded a cycle ahead
+  always @(posedge clk) begin
+    if (rst) begin
+      param_hit <= 1'b0;
+    end else if (run) begin
+      param_hit <= param_event;
+    end
+    if (run) begin
+      param_source <= param_tag;
+    end
+  end
+
   reg        param_parity [0:1];
   reg        param_alone  [0:1];
   reg [3:0]  param_da     [0:1];
   reg [3:0]  param_db     [0:1];
+  reg [3:0]  param_extra  [0:1];
   reg [23:0] param_digits [0:1];
   reg        param_left   [0:1];
   reg [4:0]  param_amount [0:1];
 
-  wire       new_parity = param_tag[T_PARITY];
-  wire       new_alone = param_tag[T_ALONE];
+  wire       new_parity = param_source[T_PARITY];
+  wire       new_alone = param_source[T_ALONE];
   wire [3:0] exponent_a = new_parity ? exponent_odd : exponent_even;
   wire [3:0] exponent_b = new_parity ? exponent_even : exponent_odd;
   wire [3:0] exponent_max = (!new_alone && (exponent_b > exponent_a)) ? exponent_b : exponent_a;
   wire [3:0] new_da = exponent_max - exponent_a;
   wire [3:0] new_db = new_alone ? 4'd0 : exponent_max - exponent_b;
-  wire [13:0] new_weight = new_alone ? 14'd0 : weight(param_tag[T_K +: 5]);
+  wire [13:0] new_weight = new_alone ? 14'd0 : weight(param_source[T_K +: 5]);
   wire [23:0] new_digits;
   wire [4:0] twice_exponent = {exponent_max, 1'b0};
-  wire [4:0] shift = param_tag[T_SHIFT +: 5];
+  wire [4:0] shift = param_source[T_SHIFT +: 5];
   wire       new_left = (shift >= twice_exponent);
 
   solve_booth_encode #(
@@ -332,14 +348,15 @@ module interp_lane #(
   );
 
   always @(posedge clk) begin
-    if (run && param_event) begin
-      param_parity[param_tag[T_THREAD]] <= new_parity;
-      param_alone[param_tag[T_THREAD]] <= new_alone;
-      param_da[param_tag[T_THREAD]] <= new_da;
-      param_db[param_tag[T_THREAD]] <= new_db;
-      param_digits[param_tag[T_THREAD]] <= new_digits;
-      param_left[param_tag[T_THREAD]] <= new_left;
-      param_amount[param_tag[T_THREAD]] <= new_left ? shift - twice_exponent : twice_exponent - shift;
+    if (run && param_hit) begin
+      param_parity[param_source[T_THREAD]] <= new_parity;
+      param_alone[param_source[T_THREAD]] <= new_alone;
+      param_da[param_source[T_THREAD]] <= new_da;
+      param_db[param_source[T_THREAD]] <= new_db;
+      param_extra[param_source[T_THREAD]] <= new_da + new_db;
+      param_digits[param_source[T_THREAD]] <= new_digits;
+      param_left[param_source[T_THREAD]] <= new_left;
+      param_amount[param_source[T_THREAD]] <= new_left ? shift - twice_exponent : twice_exponent - shift;
     end
   end
 
@@ -365,6 +382,7 @@ module interp_lane #(
   reg         stage_thread [1:3];
   reg         stage_recip  [1:3];
   reg [1:0]   stage_chunk  [1:3];
+  reg [3:0]   stage_extra  [1:3];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -380,6 +398,9 @@ module interp_lane #(
       stage_thread[1] <= blend_thread;
       stage_recip[1] <= blend_recip;
       stage_chunk[1] <= blend_chunk;
+      stage_extra[1] <= blend_recip ? 4'd0 : param_extra[blend_thread];
+      stage_extra[2] <= stage_extra[1];
+      stage_extra[3] <= stage_extra[2];
       stage_thread[2] <= stage_thread[1];
       stage_recip[2] <= stage_recip[1];
       stage_chunk[2] <= stage_chunk[1];
@@ -391,9 +412,8 @@ module interp_lane #(
 
   // stage n holds the descriptor of the data entering b(n+1)
   wire [23:0] digits_2 = param_digits[stage_thread[1]];
-  wire [3:0]  extra_2 = param_da[stage_thread[1]] + param_db[stage_thread[1]];
-  wire [4:0]  round_2 = stage_recip[1] ? 5'd13 : 5'd13 + {1'b0, extra_2};
-  wire [3:0]  extra_4 = stage_recip[3] ? 4'd0 : param_da[stage_thread[3]] + param_db[stage_thread[3]];
+  wire [4:0]  round_2 = 5'd13 + {1'b0, stage_extra[1]};
+  wire [3:0]  extra_4 = stage_extra[3];
 
   // ------------------------------------------------------------------
   // Two blend pipelines, one per 16-bit part

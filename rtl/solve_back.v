@@ -206,10 +206,10 @@ module solve_back (
     .result     (scaled)
   );
 
-  reg       scale_valid  [1:4];
-  reg       scale_owner  [1:4];
-  reg [2:0] scale_target [1:4];
-  reg       scale_flag   [1:4];
+  reg       scale_valid  [1:5];
+  reg       scale_owner  [1:5];
+  reg [2:0] scale_target [1:5];
+  reg       scale_flag   [1:5];
 
   always @(posedge clk) begin
     if (rst) begin
@@ -217,11 +217,13 @@ module solve_back (
       scale_valid[2] <= 1'b0;
       scale_valid[3] <= 1'b0;
       scale_valid[4] <= 1'b0;
+      scale_valid[5] <= 1'b0;
     end else if (run) begin
       scale_valid[1] <= scale_event;
       scale_valid[2] <= scale_valid[1];
       scale_valid[3] <= scale_valid[2];
       scale_valid[4] <= scale_valid[3];
+      scale_valid[5] <= scale_valid[4];
     end
     if (run) begin
       scale_owner[1] <= scale_thread;
@@ -236,39 +238,53 @@ module solve_back (
       scale_owner[4] <= scale_owner[3];
       scale_target[4] <= scale_target[3];
       scale_flag[4] <= scale_flag[3];
+      scale_owner[5] <= scale_owner[4];
+      scale_target[5] <= scale_target[4];
+      scale_flag[5] <= scale_flag[4];
     end
   end
 
   // x~ is kept one cycle for the output shift and for row 6
   reg [31:0] solved;
+  reg        solved_left;
+  reg [4:0]  solved_amount;
 
   always @(posedge clk) begin
     if (run && scale_valid[3]) begin
       solved <= scaled;
+      solved_left <= out_left[scale_owner[3]];
+      solved_amount <= out_amount[5*scale_owner[3] +: 5];
     end
   end
 
   // ------------------------------------------------------------------
-  // Output shift, sc4
+  // Output shift in sc4, store in sc5
   // ------------------------------------------------------------------
-  wire        store = run & scale_valid[4];
-  wire        store_thread = scale_owner[4];
-  wire [2:0]  store_index = scale_target[4];
-  wire [31:0] shifted;
+  wire        store = run & scale_valid[5];
+  wire        store_thread = scale_owner[5];
+  wire [2:0]  store_index = scale_target[5];
+  wire [31:0] output_value;
+  reg  [31:0] shifted;
 
   solve_out_scale shift_re (
     .value  (solved[15:0]),
-    .left   (out_left[store_thread]),
-    .amount (out_amount[5*store_thread +: 5]),
-    .result (shifted[15:0])
+    .left   (solved_left),
+    .amount (solved_amount),
+    .result (output_value[15:0])
   );
 
   solve_out_scale shift_im (
     .value  (solved[31:16]),
-    .left   (out_left[store_thread]),
-    .amount (out_amount[5*store_thread +: 5]),
-    .result (shifted[31:16])
+    .left   (solved_left),
+    .amount (solved_amount),
+    .result (output_value[31:16])
   );
+
+  always @(posedge clk) begin
+    if (run && scale_valid[4]) begin
+      shifted <= output_value;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -277,18 +293,18 @@ module solve_back (
       complete <= store && (store_index == 3'd0);
     end
     complete_thread <= store_thread;
-    complete_first <= scale_flag[4];
+    complete_first <= scale_flag[5];
   end
 
   // ------------------------------------------------------------------
   // Forward results: y_j as the start of acc j
   // ------------------------------------------------------------------
-  wire [2:0] add_target [0:1];
-  wire [1:0] add_init;
+  wire [2:0] init_target [0:1];
+  wire [1:0] init_read;
 
   // The two threads start their accumulators 32 cycles apart.
-  assign forward_thread = add_init[1];
-  assign forward_index = add_init[1] ? add_target[1] : add_target[0];
+  assign forward_thread = init_read[1];
+  assign forward_index = init_read[1] ? init_target[1] : init_target[0];
 
   // ------------------------------------------------------------------
   // Reciprocals and entry queues
@@ -358,7 +374,6 @@ module solve_back (
       reg       multiply_init;
       reg [2:0] multiply_target;
       reg       add_valid;
-      reg       add_first_row;
       reg [2:0] add_index;
 
       always @(posedge clk) begin
@@ -372,20 +387,28 @@ module solve_back (
         if (run) begin
           multiply_init <= (row_index == 3'd7);
           multiply_target <= target;
-          add_first_row <= multiply_init;
           add_index <= multiply_target;
         end
       end
 
-      assign add_target[thread] = add_index;
-      assign add_init[thread] = add_valid & add_first_row;
+      assign init_target[thread] = multiply_target;
+      assign init_read[thread] = multiply_valid & multiply_init;
 
-      // acc j starts from (y_j << 15) plus half of the dropped weight
-      reg  [31:0] last_solution;
+      // The accumulator is read while the products are formed. Products
+      // for one accumulator are at least five cycles apart. acc j starts
+      // from (y_j << 15) plus half of the dropped weight.
       wire [503:0] thread_accumulators = accumulators[504*thread +: 504];
-      wire [71:0] current = thread_accumulators[72*add_index +: 72];
-      wire [71:0] start_value = {{5{forward_data[31]}}, forward_data[31:16], 15'h4000, {5{forward_data[15]}}, forward_data[15:0], 15'h4000};
-      wire [71:0] sum;
+      wire [71:0]  current = thread_accumulators[72*multiply_target +: 72];
+      wire [71:0]  start_value = {{5{forward_data[31]}}, forward_data[31:16], 15'h4000, {5{forward_data[15]}}, forward_data[15:0], 15'h4000};
+      reg  [71:0]  addend;
+      wire [71:0]  sum;
+      reg  [31:0]  last_solution;
+
+      always @(posedge clk) begin
+        if (run) begin
+          addend <= multiply_init ? start_value : current;
+        end
+      end
 
       solve_mac #(
         .CONJUGATE (1)
@@ -396,7 +419,7 @@ module solve_back (
         .entry           (fifo[thread*DEPTH + head]),
         .load_symbol     (issue && critical),
         .symbol_digits   (symbol_digits),
-        .accumulator_in  (add_first_row ? start_value : current),
+        .accumulator_in  (addend),
         .accumulator_out (sum)
       );
 

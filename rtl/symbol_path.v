@@ -64,7 +64,7 @@ module symbol_path (
   // Schedule timing
   // ------------------------------------------------------------------
   // A tone-symbol is admitted every 32 cycles and follows a fixed
-  // schedule of 126 cycles. offset counts within the 32-cycle period and
+  // schedule of 127 cycles. offset counts within the 32-cycle period and
   // instance j holds the tone admitted j periods ago, so its schedule
   // cycle is 32 j + offset.
   localparam [4:0] ADMIT_OFFSET   = 5'd31;
@@ -88,10 +88,10 @@ module symbol_path (
   // registers, so it leaves a flop.
   assign aligned = (offset[0] != phase);
 
-  // The lanes stop before cycle 81 of a tone-symbol, where lane B first
-  // writes the thread's result file, until that file has drained. At this
-  // point only one read of lane F is in flight, and interp_lane keeps the
-  // chunk it overwrites. The stop lasts an even number of cycles so the
+  // The lanes stop before cycle 81 of a tone-symbol, two cycles before
+  // lane B first writes the thread's result file, until that file has
+  // drained. At this point only one read of lane F is in flight, and
+  // interp_lane keeps the chunk it overwrites. The stop lasts an even number of cycles so the
   // read phases stay in step.
   wire hold_condition = checked[T_VALID] & busy[checked[T_THREAD]];
 

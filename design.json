@@ -7,6 +7,8 @@
     "rtl/channel_ingest.v",
     "rtl/cholesky_precoder.v",
     "rtl/clock_gate.v",
+    "rtl/factor_booth_sum.v",
+    "rtl/factor_csa_tree.v",
     "rtl/factor_lane.v",
     "rtl/factor_narrow.v",
     "rtl/factor_network.v",

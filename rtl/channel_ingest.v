@@ -131,10 +131,10 @@ module channel_ingest (
   // Pair ownership
   // ==================================================================
 
-  reg [47:0] meta_regularization;
-  reg [11:0] meta_anchors;
-  reg [3:0]  meta_slot;
-  reg [11:0] meta_base;
+  reg [23:0] meta_regularization [0:1];
+  reg [5:0]  meta_anchors [0:1];
+  reg [1:0]  meta_slot [0:1];
+  reg [5:0]  meta_base [0:1];
   reg [1:0]  meta_two;
 
   always @(posedge clk) begin
@@ -152,23 +152,32 @@ module channel_ingest (
     end
   end
 
+  // Each pair's fields are written by pair index, not by a computed
+  // part-select, which one synthesis front end reads differently.
   always @(posedge clk) begin
-    if (handover) begin
-      meta_regularization[24*fill_pair +: 24] <= slot_regularization;
-      meta_anchors[6*fill_pair +: 6] <= slot_anchors;
-      meta_slot[2*fill_pair +: 2] <= slot_number;
-      meta_base[6*fill_pair +: 6] <= fill_anchor - {5'd0, fill_bank};
-      meta_two[fill_pair] <= fill_bank;
+    if (handover & ~fill_pair) begin
+      meta_regularization[0] <= slot_regularization;
+      meta_anchors[0] <= slot_anchors;
+      meta_slot[0] <= slot_number;
+      meta_base[0] <= fill_anchor - {5'd0, fill_bank};
+      meta_two[0] <= fill_bank;
+    end
+    if (handover & fill_pair) begin
+      meta_regularization[1] <= slot_regularization;
+      meta_anchors[1] <= slot_anchors;
+      meta_slot[1] <= slot_number;
+      meta_base[1] <= fill_anchor - {5'd0, fill_bank};
+      meta_two[1] <= fill_bank;
     end
   end
 
   assign pair_ready = pair_full[read_pointer];
   assign pair_index = read_pointer;
   assign pair_two = meta_two[read_pointer];
-  assign pair_regularization = meta_regularization[24*read_pointer +: 24];
-  assign pair_anchors = meta_anchors[6*read_pointer +: 6];
-  assign pair_slot = meta_slot[2*read_pointer +: 2];
-  assign pair_base = meta_base[6*read_pointer +: 6];
+  assign pair_regularization = read_pointer ? meta_regularization[1] : meta_regularization[0];
+  assign pair_anchors = read_pointer ? meta_anchors[1] : meta_anchors[0];
+  assign pair_slot = read_pointer ? meta_slot[1] : meta_slot[0];
+  assign pair_base = read_pointer ? meta_base[1] : meta_base[0];
 
   // ==================================================================
   // Bank input registers

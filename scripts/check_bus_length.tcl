@@ -40,7 +40,7 @@ if {$block eq "NULL"} {
 set dbu [$block getDbUnitsPerMicron]
 
 # ------------------------------------------------------------------
-# Helpers
+# Procedures
 # ------------------------------------------------------------------
 
 # Centre-line length of a routed net in database units, from the wire

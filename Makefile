@@ -1,0 +1,194 @@
+# ------------------------------------------------------------------
+# Makefile : implementation flow of cholesky_precoder
+# ------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_HOME     ?= /opt/orfs/flow
+BUILD         ?= build/flow
+THREADS       ?= 8
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+FLOORPLAN_BOX ?=
+
+PROJECT_ROOT := $(CURDIR)
+FLOW_BUILD   := $(abspath $(BUILD))
+export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS
+ifneq ($(strip $(FLOORPLAN_BOX)),)
+export FLOORPLAN_BOX
+endif
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+LOGS     := $(BUILD)/logs
+
+# ------------------------------------------------------------------
+# Stage inputs
+# ------------------------------------------------------------------
+# A stage runs again when the content of its inputs changes. Each
+# stamp holds a hash of the inputs and is rewritten only when that
+# hash differs, so dates alone never trigger a rerun.
+
+FLOW_COMMON := flow/open.tcl flow/settings.tcl
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
+
+SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk flow/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
+PDN_INPUTS       := $(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl flow/pdn.tcl $(FLOW_COMMON)
+SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+PLACE_INPUTS     := $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/cts_shift.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ROUTE_INPUTS     := $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+
+# stamp(inputs, settings): hash of the files' content and of the settings
+define stamp
+	@mkdir -p $(BUILD) $(LOGS)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------
+# Synthesis (ORFS)
+# ------------------------------------------------------------------
+# The platform assigns DONT_USE_CELLS unconditionally, so the list is
+# given on the command line: scan flops and clock gates are allowed, and
+# DFFHQx4 is barred because it has no scan twin.
+
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+ORFS_RESULTS  := $(FLOW_BUILD)/orfs/results/asap7/cholesky_precoder/base
+ORFS_REPORTS  := $(FLOW_BUILD)/orfs/reports/asap7/cholesky_precoder/base
+
+$(BUILD)/1_synth.hash: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(VERILOG_FILES) $(ORFS_DONT_USE))
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
+	rm -rf $(BUILD)/orfs
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+	  WORK_HOME=$(FLOW_BUILD)/orfs \
+	  VERILOG_FILES="$(abspath $(VERILOG_FILES))" \
+	  DONT_USE_CELLS="$(ORFS_DONT_USE)" \
+	  $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(LOGS)/1_synth.log
+	mkdir -p $(BUILD)/reports
+	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/reports/1_synth_stat.txt
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@awk '$$3 ~ /_ASAP7_75t_/ { n[$$3 ~ /_SL$$/ ? "SLVT" : $$3 ~ /_L$$/ ? "LVT" : "RVT"] += $$1; total += $$1 } \
+	  END { for (vt in n) printf "SYNTH %-4s %6d cells %5.1f%%\n", vt, n[vt], 100 * n[vt] / total }' \
+	  $(BUILD)/reports/1_synth_stat.txt | sort | tee $(BUILD)/reports/1_synth_vt.txt
+
+# ------------------------------------------------------------------
+# OpenROAD stages
+# ------------------------------------------------------------------
+
+# stage(name, script)
+define stage
+	$(OPENROAD) $(2) 2>&1 | tee $(LOGS)/$(1).log
+	@test -f $@ || { echo "$(1) wrote no $(@F)"; exit 1; }
+endef
+
+$(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_BOX))
+$(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl &: $(BUILD)/2_floorplan.hash
+	rm -f $(BUILD)/2_floorplan.odb
+	$(call stage,2_floorplan,flow/floorplan.tcl)
+
+$(BUILD)/3_pdn.hash: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(PDN_INPUTS))
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.hash
+	rm -f $@
+	$(call stage,3_pdn,flow/pdn.tcl)
+
+$(BUILD)/4_scan.hash: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(SCAN_INPUTS))
+$(BUILD)/4_scan.odb: $(BUILD)/4_scan.hash
+	rm -f $@
+	$(call stage,4_scan,flow/scan.tcl)
+
+$(BUILD)/5_place.hash: $(BUILD)/4_scan.odb FORCE
+	$(call stamp,$(PLACE_INPUTS))
+$(BUILD)/5_place.odb: $(BUILD)/5_place.hash
+	rm -f $@
+	$(call stage,5_place,flow/place.tcl)
+
+$(BUILD)/6_cts.hash: $(BUILD)/5_place.odb FORCE
+	$(call stamp,$(CTS_INPUTS))
+$(BUILD)/6_cts.odb: $(BUILD)/6_cts.hash
+	rm -f $@ $(BUILD)/6_1_cts.odb
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_cts.log
+	$(call stage,6_2_cts_shift,flow/cts_shift.tcl)
+
+$(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(ROUTE_INPUTS))
+$(BUILD)/7_route.odb: $(BUILD)/7_route.hash
+	rm -f $@
+	$(call stage,7_route,flow/route.tcl)
+
+$(BUILD)/8_final.hash: $(BUILD)/7_route.odb FORCE
+	$(call stamp,$(FINISH_INPUTS))
+$(BUILD)/8_final.odb: $(BUILD)/8_final.hash
+	rm -f $@
+	$(call stage,8_final,flow/finish.tcl)
+
+# ------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------
+
+.PHONY: synth floorplan place cts route finish check-floorplan ci-flow clean-flow
+
+synth:     $(BUILD)/1_synth.v
+floorplan: $(BUILD)/3_pdn.odb
+place:     $(BUILD)/5_place.odb
+cts:       $(BUILD)/6_cts.odb
+route:     $(BUILD)/7_route.odb
+finish:    $(BUILD)/8_final.odb
+
+check-floorplan: $(BUILD)/5_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Flow through placement for CI. place.tcl stops on unconstrained
+# endpoints, unplaced or overlapping macros and loose supply pins. A
+# name in the constraints that matches nothing is only a warning in
+# OpenSTA, so the logs of every stage that read them are searched.
+ci-flow: check-floorplan
+	@if grep -E "\[WARNING STA-[0-9]+\] (.*' not found\.|no valid objects)" \
+	    $(LOGS)/4_scan.log $(LOGS)/5_place.log; then \
+	  echo "ci-flow: a constraint matches nothing"; exit 1; fi
+	@echo "ci-flow: passed"
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# ------------------------------------------------------------------
+# Model, vectors and bench
+# ------------------------------------------------------------------
+# The vectors are committed with their generator, so they are built
+# again into a scratch folder and must come out identical.
+
+SIGNOFF_CONFIG := signoff/cholesky_precoder.toml
+
+.PHONY: test test-model test-vectors test-bench test-early four-state
+test: test-model test-vectors test-bench four-state
+
+test-model:
+	python3 model/test_model.py
+
+test-vectors:
+	rm -rf build/vectors
+	mkdir -p build/vectors
+	cp -r model build/vectors/model
+	cd build/vectors && mkdir -p rtl tests/cases && python3 model/gen_rsqrt_table.py && python3 model/gen_cases.py
+	diff -r build/vectors/tests/cases tests/cases
+	diff build/vectors/rtl/rsqrt_table.v rtl/rsqrt_table.v
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+
+four-state:
+	scripts/four_state_sim.sh
+
+# Constraints and taps on the placed database
+test-early: $(BUILD)/5_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out build/signoff_early

@@ -29,9 +29,17 @@ module symbol_output (
   reg       order_next;
   reg [1:0] count;
   reg [1:0] beat;
+  reg        skid_valid;
+  reg        skid_first;
+  reg [63:0] skid_data;
 
-  wire load = (count != 2'd0) && (!sym_out_valid_int || sym_out_ready);
+  // A skid register takes the beat that the port refuses, so the files
+  // drain on a registered condition and sym_out_ready, which arrives
+  // late from across the die, drives only the output registers.
+  wire load = (count != 2'd0) && !skid_valid;
   wire done = load && (beat == 2'd3);
+  wire load_first = first[order_head] && (beat == 2'd0);
+  wire out_free = !sym_out_valid_int || sym_out_ready;
 
   assign read_thread = order_head;
   assign read_beat = beat;
@@ -46,6 +54,7 @@ module symbol_output (
       order_next <= 1'b0;
       sym_out_valid_int <= 1'b0;
       sym_out_first <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
       // order queue
       if (complete && done && count == 2'd1) begin
@@ -75,20 +84,34 @@ module symbol_output (
         full[order_head] <= 1'b0;
       end
 
-      // output register
+      // output and skid registers
       if (load) begin
-        sym_out_valid_int <= 1'b1;
-        sym_out_first <= first[order_head] && (beat == 2'd0);
         beat <= beat + 2'd1;
-      end else if (sym_out_ready) begin
+      end
+      if (out_free && skid_valid) begin
+        sym_out_valid_int <= 1'b1;
+        sym_out_first <= skid_first;
+        skid_valid <= 1'b0;
+      end else if (out_free && load) begin
+        sym_out_valid_int <= 1'b1;
+        sym_out_first <= load_first;
+      end else if (out_free) begin
         sym_out_valid_int <= 1'b0;
+      end else if (load) begin
+        skid_valid <= 1'b1;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (load) begin
+    if (out_free && skid_valid) begin
+      sym_out_data <= skid_data;
+    end else if (out_free && load) begin
       sym_out_data <= read_data;
+    end
+    if (!out_free && load) begin
+      skid_data <= read_data;
+      skid_first <= load_first;
     end
   end
 

@@ -73,3 +73,4 @@ Records:
 - :doc:`place_1`
 - :doc:`place_2`
 - :doc:`place_3`
+- :doc:`function_1`

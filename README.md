@@ -71,7 +71,7 @@ Open:
 - Three mutants survive and need better tests: the Gram array's pass
   flag without its reset (gram_array.v:189), bit 4 of the forward lane's
   schedule compare (solve_forward.v:133), and the output order condition
-  (symbol_output.v:57).
+  (symbol_output.v:66).
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
 - The crossing list for `signoff` and the supply feed points for the IR

@@ -68,9 +68,21 @@ that decided something have a record of their own below the table.
      - not run
      - not run
 
+   * - place-4
+     - 754baff
+     - global and detailed placement
+     - 107,187 placed (103,231 synthesis)
+     - 13,600 (synthesis)
+     - -49.1
+     - -0.46
+     - -10.9
+     - not run
+     - not run
+
 Records:
 
 - :doc:`place_1`
 - :doc:`place_2`
 - :doc:`place_3`
 - :doc:`function_1`
+- :doc:`place_4`

@@ -9,9 +9,9 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Placed design, run place-3](doc/img/placed.png)
+![Placed design, run place-4](doc/img/placed.png)
 
-The picture is the placed database of run place-3, written by
+The picture is the placed database of run place-4, written by
 `scripts/layout_picture.tcl` and scaled to 700 pixels.
 
 **Status: not signed off.** The RTL passes its testbench, coverage and
@@ -23,22 +23,22 @@ What is open is listed below and in `signoff/pending`.
 
 The table compares the specification's targets with the latest
 figures. Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 401c7c5; layout figures from run
-place-3 (runs/place_3.rst) on the same RTL.
+lock,design,bench,coverage,mutants` on commit 754baff; layout figures from run
+place-4 (runs/place_4.rst) on the same RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -51.0 ps, TNS -0.19 ns (ideal clocks) | place-3 |
-| Hold | met at SS and FF | placed FF hold WNS -11.0 ps, before hold repair | place-3 |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -49.1 ps, TNS -0.46 ns (ideal clocks) | place-4 |
+| Hold | met at SS and FF | placed FF hold WNS -10.9 ps, before hold repair | place-4 |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles) | bench, test=workload |
 | Function | bit-exact to the model | 10 of 10 bench runs pass | bench |
 | Coverage | 90% of lines and branches | passed | coverage |
 | Mutants | 26 of 30, and 14 of 20 in control | passed, 3 survivors | mutants |
-| Outline | L, box 1.6:1, north-east quarter notched | 326.59 x 204.12 um, ratio 1.600 | check_floorplan |
-| Utilization of the L | 46% at start | 45.9% from the netlist, 46.3% placed | check_floorplan |
-| Cells | about 50,000 | 107,653 placed, 103,679 synthesized | place-3 |
-| SLVT share | at most 35% of instances | 6.6% | check_floorplan |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,651 to 1,652 flops | check_floorplan |
+| Outline | L, box 1.6:1, north-east quarter notched | 326.59 x 204.12 um, ratio 1.600 | check_floorplan, place-4 |
+| Utilization of the L | 46% at start | 46.0% from the netlist, 46.3% placed | check_floorplan, place-4 |
+| Cells | about 50,000 | 107,187 placed, 103,231 synthesized | place-4 |
+| SLVT share | at most 35% of instances | 6.5% | check_floorplan, place-4 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops | check_floorplan, place-4 |
 | Routing layers | signals M1 to M7 | flow set to M2 to M7; not routed | not measured |
 | Static IR drop | 3% per rail | not measured | not routed |
 | Bank bus length | 1.3 x Manhattan | not measured | not routed |
@@ -58,9 +58,9 @@ Closed:
 
 Open:
 
-- Placed setup slack is -51 ps, 1 ps outside the 5% gate for going on.
-  The paths start at sym_out_ready (runs/place_3.rst); an output skid
-  register is the planned fix.
+- Placed setup slack is -49.1 ps (TNS -0.46 ns), inside the 5% gate for
+  going on, but not yet met. The worst paths lie in lane F's blend
+  (runs/place_4.rst).
 - Clock tree, routing, GDS and a whole `signoff run` have not been done,
   so timing at sign-off, IR drop, DRC, LVS, the bank bus lengths and the
   scan flush on the final netlist are not measured. Each stands in

@@ -79,6 +79,11 @@ that decided something have a record of their own below the table.
      - not run
      - not run
 
+Every run used GRAM_ELEMENTS = 2, the smallest value that the
+architecture allows. At 2 the design already has about twice the planned
+50,000 cells, and 3 or 4 elements only add multiply-accumulate elements,
+so 2 is the value nearest the plan and no other value was synthesized.
+
 Records:
 
 - :doc:`place_1`

@@ -9,9 +9,10 @@ Run place-1: first placement
 
 The full RTL was synthesized (ORFS, CORNER WC, LVT RVT SLVT, no adder
 map) and taken through the project's floorplan, grid, scan-flop swap and
-timing-driven placement. The L outline came out at 326.16 x 204.12 um
-from 13,508 um2 of cells, 963 um2 of it for scan, and 8,427 um2 of
-macros.
+timing-driven placement. The L outline came out at 326.592 x 204.12 um
+from 13,621 um2 of cells, 925 um2 more for scan flops, and 8,427 um2 of
+macros. This box, from the first synthesis of the full design, is the
+one that later runs keep fixed (FLOORPLAN_BOX).
 
 Global placement with timing-driven repair took about 40 minutes, most of
 it in the resizer's virtual repair of each timing-driven iteration.

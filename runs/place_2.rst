@@ -10,7 +10,9 @@ Run place-2: placement after fixes
 After place-1 the anchor path's rounding and subtraction were moved onto
 the parallel-prefix adder, the working matrix's write enables were
 decoded a cycle early, and the symbol path's back lane was rebuilt. The
-design was synthesized again and placed on the same outline.
+design was synthesized again, and the outline was derived again from
+its area (326.16 x 204.12 um, from 13,508 um2 of cells and 963 um2 for
+scan). Later runs fix the box of place-1 instead.
 
 The placement report read::
 

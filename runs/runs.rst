@@ -38,8 +38,8 @@ that decided something have a record of their own below the table.
    * - place-1
      - working tree of 21:50
      - global and detailed placement
-     - 102,833 (synthesis)
-     - 13,508
+     - not recorded
+     - 13,621
      - -262.0
      - -270.9
      - -10.8
@@ -49,7 +49,7 @@ that decided something have a record of their own below the table.
    * - place-2
      - working tree of 23:00 (timing fixes in both paths)
      - global and detailed placement
-     - 107,365 placed
+     - 107,365 placed (102,833 synthesis)
      - 13,508 (synthesis)
      - -49.1
      - -1.1

@@ -11,6 +11,12 @@ set block [ord::get_db_block]
 # Fill
 # ------------------------------------------------------------------
 
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach name $fill_cell_names {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

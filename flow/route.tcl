@@ -28,6 +28,17 @@ global_route -congestion_report_file $build/reports/7_route_congestion.rpt \
 estimate_parasitics -global_routing
 report_slack "after global route"
 
+# Wires estimated from the routes replace the placement model, so
+# timing is repaired again and the routes follow the moved cells.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_slack "after repair at global route"
+
 # ------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------
@@ -44,11 +55,15 @@ if {[check_antennas] > 0} {
 # Detailed route
 # ------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build/reports/7_route_drc.rpt -verbose 1
+detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1
 check_antennas
 
-estimate_parasitics -global_routing
-report_slack "after detailed route"
-
+# The database is written ahead of extraction, which drops the
+# router's patches.
 write_db [stage_db 7_route]
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
+report_slack "after detailed route"

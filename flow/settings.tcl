@@ -106,4 +106,5 @@ set antenna_iterations    5
 # Finishing
 # ------------------------------------------------------------------
 
-set fill_cells            {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Each Vt flavour needs its own fillers, as the implants differ
+set fill_cell_names       {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}

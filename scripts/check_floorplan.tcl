@@ -78,7 +78,8 @@ verdict aspect [expr {abs($ratio - $floorplan_aspect) <= 0.01 * $floorplan_aspec
 # Utilization
 # ------------------------------------------------------------------
 # The box is sized from the synthesized netlist with scan flops. The
-# placed figure adds taps and repair buffers and is reported with a cap.
+# placed figure adds taps and repair buffers, leaves out fill and decap
+# cells, and is held to a cap.
 
 set l_area [expr {0.75 * $outline_width * $outline_height}]
 set sized  [expr {100.0 * ($outline_cell_area + $outline_scan_area + $outline_macro_area) / $l_area}]
@@ -90,6 +91,9 @@ set slvt 0
 set cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set placed_area [expr {$placed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {![$master isBlock]} {
     incr cells
@@ -326,20 +330,25 @@ foreach net [$block getNets] {
     continue
   }
   # A straight wire that enters the notch has a vertex in it, because
-  # the notch reaches the outline on two sides.
+  # the notch reaches the outline on two sides. A segment is two points
+  # in a row with no via between them, and lies on the decoder's layer.
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
+  set last {}
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && \
-        ([$layer getRoutingLevel] > $top_level || [$layer getRoutingLevel] < 2)} {
-      lappend high "[$net getName] on [$layer getName]"
-    }
     if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
       lassign [$decoder getPoint] x y
       if {$x > $half_w && $y > $half_h} {
         lappend wires_in_notch [$net getName]
       }
+      set layer [$decoder getLayer]
+      if {$last ne "" && $last ne [list $x $y] && \
+          ([$layer getRoutingLevel] > $top_level || [$layer getRoutingLevel] < 2)} {
+        lappend high "[$net getName] on [$layer getName]"
+      }
+      set last [list $x $y]
+    } elseif {$opcode != $odb::dbWireDecoder_RECT} {
+      set last {}
     }
   }
 }

@@ -6,8 +6,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/8_final.odb"
+gds   = "build/flow/8_final.gds"
 
 [[mode]]
 name = "func"
@@ -22,3 +22,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "fakeram_256x128"
+
+# Drive and load at every port, as the SDC sets them
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_L"
+load_ff  = 10

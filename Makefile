@@ -192,3 +192,34 @@ four-state:
 # Constraints and taps on the placed database
 test-early: $(BUILD)/5_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/5_place.odb --out build/signoff_early
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# Rebuilds the layout to GDS, runs the project's own checks on the
+# final views, then the whole sign-off run. Every check runs even when
+# an earlier one fails, and the target fails if any of them did.
+
+FINAL := $(BUILD)/8_final
+
+.PHONY: signoff own-checks feed-points
+
+feed-points: $(BUILD)/3_pdn.odb
+	ODB=$(BUILD)/3_pdn.odb OUT=build/feed_points.toml $(OPENROAD) scripts/feed_points.tcl
+	diff build/feed_points.toml signoff/cholesky_precoder.feed.toml
+
+own-checks: $(FINAL).odb
+	@status=0; \
+	CHECK_INPUT=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final.log || status=1; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(LOGS)/check_slvt.log || status=1; \
+	ODB=$(FINAL).odb $(OPENROAD) scripts/check_bus_length.tcl 2>&1 | tee $(LOGS)/check_bus_length.log || status=1; \
+	scripts/scan_flush.sh $(FINAL).v $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_flush.log || status=1; \
+	scripts/four_state_sim.sh 2>&1 | tee $(LOGS)/four_state.log || status=1; \
+	$(MAKE) --no-print-directory feed-points 2>&1 | tee $(LOGS)/feed_points.log || status=1; \
+	exit $$status
+
+signoff: $(FINAL).odb
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL) --out build/signoff || status=1; \
+	exit $$status

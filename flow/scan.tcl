@@ -162,9 +162,23 @@ proc stripe_order {insts} {
   return $ordered
 }
 
+# The last flop of a domain feeds a lockup latch or a scan output, so
+# a first synchronizer stage there is moved back to the latest place
+# that is not one.
 set sequence {}
 foreach domain {cfg_clk core_clk} {
-  foreach inst [stripe_order [dict get $flops $domain]] {
+  set ordered [stripe_order [dict get $flops $domain]]
+  set last [expr {[llength $ordered] - 1}]
+  set keep $last
+  while {$keep >= 0 && [first_stage [lindex $ordered $keep] $domain]} {
+    incr keep -1
+  }
+  if {$keep >= 0 && $keep < $last} {
+    set moved [lindex $ordered $keep]
+    set ordered [lreplace $ordered $keep $keep]
+    lappend ordered $moved
+  }
+  foreach inst $ordered {
     lappend sequence [list $inst $domain]
   }
 }

@@ -33,6 +33,7 @@ module cholesky_precoder_tb;
 
   localparam integer STALL_LIMIT  = 100000;
   localparam integer DRAIN_CYCLES = 3000;
+  localparam integer TAIL_HOLD    = 200;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -1057,6 +1058,11 @@ module cholesky_precoder_tb;
   // Run stalls: idle gaps on both inputs, back-pressure on the output
   // ------------------------------------------------------------------
   task automatic test_stalls(input integer seed);
+    integer last_position;
+    integer total_beats;
+    integer segment;
+    integer waited;
+
     if (seed % 2 == 1) begin
       gap_chance[CHAN]    = 80;
       gap_longest[CHAN]   = 3;
@@ -1082,6 +1088,30 @@ module cholesky_precoder_tb;
     expect_not_ready[SYM] = 1'b0;
     output_stall = 1'b0;
     note("sym_in_ready low while the output was held for 3000 cycles");
+
+    // Hold the output from the second-to-last tone-symbol on, so the last
+    // one finishes while the one before still waits to leave. Nothing
+    // follows it that would stop the lanes first, and the symbol gaps end
+    // early so that the two run back to back.
+    last_position = play_count[SYM] - 1;
+    while (source_position[SYM] < last_position ||
+           (source_position[SYM] == last_position && source_offset[SYM] < play_length[SYM][last_position] - 32))
+      @(posedge core_clk);
+    gap_chance[SYM] = 0;
+
+    total_beats = 0;
+    for (segment = 0; segment < segment_count; segment = segment + 1)
+      total_beats = total_beats + segment_length[segment];
+    waited = core_cycle;
+    while (output_beats < total_beats - 8) begin
+      @(posedge core_clk);
+      if (core_cycle - waited > 100000) fail("timeout waiting for the second-to-last tone-symbol");
+    end
+    if (source_position[SYM] != play_count[SYM]) fail("bench plan: symbols still coming at the last two tone-symbols");
+    output_stall = 1'b1;
+    wait_cycles(TAIL_HOLD);
+    output_stall = 1'b0;
+    note($sformatf("output held for %0d cycles across the last two tone-symbols, order kept", TAIL_HOLD));
 
     wait_traffic_done(400000);
     status_poll(32'h0, 1, "after stalls");

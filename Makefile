@@ -38,7 +38,8 @@ SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINT
 PLACE_INPUTS     := $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/cts_shift.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
 # stamp(inputs, settings): hash of the files' content and of the settings
 define stamp
@@ -132,11 +133,17 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.hash
 	rm -f $@
 	$(call stage,8_final,flow/finish.tcl)
 
+$(BUILD)/9_eco.hash: $(BUILD)/8_final.odb FORCE
+	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
+	rm -f $@
+	$(call stage,9_eco,flow/eco.tcl)
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route finish eco check-floorplan ci-flow clean-flow
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/3_pdn.odb
@@ -144,6 +151,7 @@ place:     $(BUILD)/5_place.odb
 cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
 finish:    $(BUILD)/8_final.odb
+eco:       $(BUILD)/9_eco.odb
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -196,11 +204,12 @@ test-early: $(BUILD)/5_place.odb
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Rebuilds the layout to GDS, runs the project's own checks on the
-# final views, then the whole sign-off run. Every check runs even when
-# an earlier one fails, and the target fails if any of them did.
+# Rebuilds the layout to GDS through the ECO stage, runs the project's
+# own checks on those views, then the whole sign-off run. Every check
+# runs even when an earlier one fails, and the target fails if any of
+# them did.
 
-FINAL := $(BUILD)/8_final
+FINAL := $(BUILD)/9_eco
 
 .PHONY: signoff own-checks feed-points
 

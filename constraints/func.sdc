@@ -31,9 +31,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.tcl]
 
-# Scan ports carry no functional data here. They get half a core
-# period, which keeps the chain ends constrained without binding.
-constrain_interface scan_ core_clk 500 500
+# Scan ports carry no functional data here, but stay constrained. The
+# first flop of a chain can be a cfg_clk flop, which makes its scan
+# input a crossing bounded by one core period from the mean core_clk
+# arrival, so the inputs get 100 ps and the outputs half a period.
+constrain_interface scan_ core_clk 100 500
 
 # ------------------------------------------------------------------
 # Clock crossings

@@ -4,11 +4,11 @@
 include = ["signoff/cholesky_precoder.limits.toml", "signoff/cholesky_precoder.feed.toml"]
 design  = "design.json"
 
-# The layout judged: the flow's final database and GDS. A check that
-# needs no routing may be pointed at an earlier stage while working,
-# with -D layout=build/flow/5_place.
+# The layout judged: the database and GDS after the ECO stage. A check
+# that needs no routing may be pointed at an earlier stage while
+# working, with -D layout=build/flow/5_place.
 [vars]
-layout = "build/flow/8_final"
+layout = "build/flow/9_eco"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -29,12 +29,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram_256x128"
 
-# Scan ports: half a core period in functional mode, where they carry
-# nothing, and a quarter of the tester's period in shift mode
+# Scan ports: 100 ps in and half a core period out in functional mode,
+# where they carry nothing, and a quarter of the tester's period in
+# shift mode
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.5]
+input_ns  = [0.0, 0.1]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]

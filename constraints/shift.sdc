@@ -5,8 +5,7 @@
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
-# Both clock ports carry the tester's 100 MHz clock, so the two clocks
-# are synchronous here and every path between them is timed.
+# Both clock ports carry the tester's 100 MHz clock.
 
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name cfg_clk  -period 10000 [get_ports cfg_clk]
@@ -39,3 +38,18 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The tester drives and samples the scan ports a quarter period away
 constrain_interface scan_ core_clk 2500 2500
+
+# ------------------------------------------------------------------
+# Clock crossings
+# ------------------------------------------------------------------
+# The two trees differ by a few hundred ps. Scan data crosses only
+# through the lockup latches, which hold it for half a period after the
+# cfg_clk edge, and the other crossings are functional paths that no
+# flop takes while scan_en is 1. The crossings keep the shift period as
+# their bound and have no hold relation.
+set_max_delay 10000 -ignore_clock_latency \
+  -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_max_delay 10000 -ignore_clock_latency \
+  -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -50,7 +50,9 @@ The block's supply pins are its vertical M7 straps (VDD and VSS). M8 and
 M9 belong to the chip grid, and the block has no wire on them. Static drop
 was analysed with the chip's horizontal M8 straps alternating VDD and VSS
 at a 12 um pitch, so each net is fed where its M8 straps cross the block's
-M7 pins every 24 um. A chip grid with a coarser M8 pitch must be checked
+M7 pins every 24 um. The first VDD strap was taken 6 um above the block's
+south edge, and scripts/feed_points.tcl lists the crossings for the
+sign-off run. A chip grid with a coarser M8 pitch must be checked
 again, because the 3% limit of each rail is shared between the levels.
 
 5 Timing views

@@ -46,9 +46,11 @@ constrain_interface scan_ core_clk 100 500
 # core period, so the data settles before the request is seen.
 set_max_delay 1000 -ignore_clock_latency \
   -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Status and acknowledge flags towards the register port
 set_max_delay 1000 -ignore_clock_latency \
   -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 
 # The synchronizers resolve hold across the crossing
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Likewise towards the register port
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -49,7 +49,10 @@ constrain_interface scan_ core_clk 2500 2500
 # their bound and have no hold relation.
 set_max_delay 10000 -ignore_clock_latency \
   -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Likewise from core_clk to cfg_clk
 set_max_delay 10000 -ignore_clock_latency \
   -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# No hold check across the domains in shift
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# Likewise from core_clk to cfg_clk
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]

@@ -1,0 +1,43 @@
+..
+   ------------------------------------------------------------------
+   rtl_freeze.rst : RTL freeze and the outline it fixes
+   ------------------------------------------------------------------
+
+==========
+RTL freeze
+==========
+
+The RTL is frozen at commit 754baff. The files under rtl/ have not
+changed since, and every layout run from place-4 on used them. A later
+change to rtl/ needs a reason from a report, a review finding or a
+failing test, named in its commit message and in the run record that
+follows it.
+
+The outline is derived by flow/floorplan.tcl from the first synthesis of
+that RTL at 46% utilization of the L, with the box at 1.6:1 rounded up
+to the site and row grid. The flow writes it to build/flow/outline.tcl,
+and check_floorplan.tcl holds every later stage to it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Box width
+     - 327.024 um
+   * - Box height
+     - 204.660 um
+   * - Box area
+     - 66,928.7 um2
+   * - Area of the L (the box less its north-east quarter)
+     - 50,196.5 um2
+   * - Width to height
+     - 1.598
+   * - Standard cells, scan twins and macros from the netlist
+     - 13,607.1, 968.2 and 8,426.9 um2
+   * - Utilization of the L from the netlist
+     - 45.8%
+
+The box is derived afresh from the netlist at every clean build, which
+gives the figures above for the frozen RTL. A run on a changed netlist
+keeps this box with ``make FLOORPLAN_BOX="327.024 204.66"``.

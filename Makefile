@@ -230,5 +230,5 @@ own-checks: $(FINAL).odb
 signoff: $(FINAL).odb
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D layout=$(FINAL) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=9_eco --out build/signoff || status=1; \
 	exit $$status

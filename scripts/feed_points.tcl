@@ -27,7 +27,11 @@ puts $out "\[power\]"
 
 foreach {net first} {VDD 0 VSS 1} {
   set points {}
-  foreach swire [[$block findNet $net] getSWires] {
+  set supply [$block findNet $net]
+  if {$supply eq "NULL"} {
+    error "the database has no $net net"
+  }
+  foreach swire [$supply getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
         continue

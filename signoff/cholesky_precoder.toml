@@ -4,16 +4,17 @@
 include = ["signoff/cholesky_precoder.limits.toml", "signoff/cholesky_precoder.feed.toml"]
 design  = "design.json"
 
-# The layout judged: the database and GDS after the ECO stage. A check
-# that needs no routing may be pointed at an earlier stage while
-# working, with -D layout=build/flow/5_place.
+# The layout judged: the database and GDS after the ECO stage of the
+# build folder. Another folder or stage is chosen while working, for
+# example with -D flow=build/flow2 -D stage=8_final.
 [vars]
-layout = "build/flow/9_eco"
+flow  = "build/flow"
+stage = "9_eco"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb   = "$layout.odb"
-gds   = "$layout.gds"
+synth = "$flow/1_synth.v"
+odb   = "$flow/$stage.odb"
+gds   = "$flow/$stage.gds"
 
 [[mode]]
 name = "func"
@@ -133,3 +134,12 @@ reason = "configuration bundle, held while the request is up and taken on the sy
 scheme = "qualified"
 from   = ["port.status_word"]
 reason = "status word, held while the request is up and taken on the synchronized request"
+
+# ------------------------------------------------------------------
+# Generated files
+# ------------------------------------------------------------------
+
+# make feed-points writes the feed points again from the power grid
+[[rebuilt]]
+committed = "signoff/cholesky_precoder.feed.toml"
+built     = "build/feed_points.toml"

@@ -1,0 +1,44 @@
+..
+   ------------------------------------------------------------------
+   own_checks.rst : the project's own checks on bad inputs
+   ------------------------------------------------------------------
+
+===================================
+The project's own checks, bad inputs
+===================================
+
+Each of the project's own scripts was run once on an input that it must
+reject, on commit dad8bb8 and the databases of run route-1. Each exited
+with status 1 and printed the line below.
+
+.. list-table:: Own checks on bad inputs
+   :header-rows: 1
+   :widths: 22 33 45
+
+   * - Script
+     - Bad input
+     - Printed
+   * - check_slvt.tcl
+     - placed database, SLVT_LIMIT=1
+     - FAIL slvt: SLVT 6988 of 100578 cells, 6.95% (limit 1.00%) in 5_place.odb
+   * - check_bus_length.tcl
+     - placed database, no routes
+     - FAIL bus_length: ... rd_out[0]: net anchors.channel_bank[0].bank.rdata[0] has no routed wire
+   * - check_floorplan.tcl
+     - power-grid database, before scan stitching
+     - CHECK FAIL chains: 8 chains of 0 0 0 0 0 0 0 0 flops
+   * - scan_flush.sh
+     - chain report cut after its first lines
+     - FAIL scan_flush: bad_chains.txt lists 1 chains, not 8
+   * - four_state_sim.sh
+     - RTL copy with sym_out_valid tied to x
+     - FAIL four_state: 207 of 2628 samples unknown or wrong on the RTL
+   * - feed_points.tcl
+     - floorplan database, before the grid
+     - Error: the database has no VDD net
+   * - congestion_picture.py
+     - DEF with a die and no nets
+     - FAIL congestion_picture: ... holds no routed signal wire on M2-M3-M4-M5-M6-M7
+
+The RTL copy and the cut chain report were made in scratch folders
+outside the repository.

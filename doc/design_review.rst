@@ -81,9 +81,11 @@ are named by their plusargs (test=NAME).
      - A flop beside a macro input meets the macro's 50 ps hold (55 ps
        derated) with about 20 ps to spare at FF on each of 848 inputs
      - moderate
-     - The macro clock pins are clocked early and hold buffers sit in the
-       pin channels
-     - fast-corner hold report of the first routed run
+     - The macro clock pins stay on the clock tree, whose builder puts
+       them with the clock gates ahead of the registers, and hold repair
+       runs at both corners after the tree and at global route
+     - runs cts-1 and route-1; signoff's fast-corner hold on the routed
+       layout is not yet run
    * - C1
      - A register write of ANCHORS = 20 while slot 5 is solved and slot 6
        has 25 anchors in makes tone 492 use anchor 19 alone and leaves

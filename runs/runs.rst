@@ -79,6 +79,46 @@ that decided something have a record of their own below the table.
      - not run
      - not run
 
+   * - place-5
+     - 754baff, flow of 4ae046c
+     - global and detailed placement
+     - 100,578 placed
+     - 13,607 (synthesis)
+     - -56.0
+     - -0.67
+     - -11.0
+     - not run
+     - not run
+
+   * - cts-1
+     - 754baff, flow of 82f4c73 to e44e97a
+     - clock tree trials, no repair
+     - see record
+     - see record
+     - -107.2 to -327.1
+     - see record
+     - -127.0 to -498.2 (SS)
+     - not run
+     - not run
+
+   * - route-1
+     - 754baff, flow of 49abf45
+     - detailed routing, first pass done
+     - 100,578 placed, about 7,000 hold buffers added
+     - 13,607 (synthesis)
+     - -4.4 (flow, global route)
+     - -0.015 (flow, global route)
+     - -14.5 (flow, global route)
+     - 0 at global route
+     - 33,873 markers after the first pass
+
+From place-5 on, the outline is derived from the netlist at each clean
+build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
+synchronizer stage off the end of the cfg_clk segment of chain 0, and its
+slack is the ideal-clock figure that the clock tree stage starts from.
+The slack of route-1 is the flow's own estimate with global-route
+parasitics and propagated clocks, after repair.
+
 Every run used GRAM_ELEMENTS = 2, the smallest value that the
 architecture allows. At 2 the design already has about twice the planned
 50,000 cells, and 3 or 4 elements only add multiply-accumulate elements,
@@ -91,3 +131,8 @@ Records:
 - :doc:`place_3`
 - :doc:`function_1`
 - :doc:`place_4`
+- :doc:`cts_1`
+- :doc:`function_2`
+- :doc:`route_1`
+- :doc:`own_checks`
+- :doc:`rtl_freeze`

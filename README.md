@@ -14,35 +14,44 @@ the precoded layer symbols. The block holds eight SRAM macros (four
 The picture is the placed database of run place-4, written by
 `scripts/layout_picture.tcl` and scaled to 700 pixels.
 
-**Status: not signed off.** The RTL passes its testbench, coverage and
-the flow through placement. Placed timing at the slow corner is short of
-the 1.0 GHz target, and the layout has not been taken past placement.
-What is open is listed below and in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen and passes its testbench,
+coverage, mutants and gate simulation. The whole flow runs from committed
+scripts, and its first full run (route-1) reached detailed routing with
+the flow's own timing estimate at global route within 5 ps of the target.
+Detailed routing had not finished when these figures were written, so no
+routed layout, GDS or whole `signoff run` exists yet. What is open is
+listed below and in `signoff/pending`.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest
-figures. Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 754baff; layout figures from run
-place-4 (runs/place_4.rst) on the same RTL.
+The table compares the specification's targets with the latest figures.
+Function figures come from `signoff run --only
+lock,design,bench,coverage,mutants` on commit 4ae046c. Layout figures
+come from run route-1 (runs/route_1.rst), built from commit 49abf45 by
+`make BUILD=build/flow2 THREADS=8 finish`, and the logic checks from
+`signoff run --only gatesim,equiv,rtl,structure,crossings,size,macros,grid,placement`
+on its clock-tree database (build/flow2/6_cts). The RTL is the frozen RTL
+of commit 754baff throughout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | placed WNS -49.1 ps, TNS -0.46 ns (ideal clocks) | place-4 |
-| Hold | met at SS and FF | placed FF hold WNS -10.9 ps, before hold repair | place-4 |
-| Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass | bench |
-| Coverage | 90% of lines and branches | passed | coverage |
-| Mutants | 26 of 30, and 14 of 20 in control | passed, 3 survivors | mutants |
-| Outline | L, box 1.6:1, north-east quarter notched | 326.59 x 204.12 um, ratio 1.600 | check_floorplan, place-4 |
-| Utilization of the L | 46% at start | 46.0% from the netlist, 46.3% placed | check_floorplan, place-4 |
-| Cells | about 50,000 | 107,187 placed, 103,231 synthesized | place-4 |
-| SLVT share | at most 35% of instances | 6.5% | check_floorplan, place-4 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops | check_floorplan, place-4 |
-| Routing layers | signals M1 to M7 | flow set to M2 to M7; not routed | not measured |
-| Static IR drop | 3% per rail | not measured | not routed |
-| Bank bus length | 1.3 x Manhattan | not measured | not routed |
-
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | flow estimate at global route: setup WNS -4.4 ps, TNS -15 ps; signoff not run on a routed layout | route-1 |
+| Hold | met at SS and FF | flow estimate at global route: FF hold WNS -14.5 ps, TNS -73 ps | route-1 |
+| Shift mode | setup and hold met at 100 MHz | flow estimate after the tree: setup +17.2 ps, hold +6.6 ps at FF | route-1 |
+| Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and clock-tree netlists | bench, gatesim |
+| Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
+| Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (364 registers differ) | equiv, rtl |
+| Crossings | every crossing by a listed scheme | passes (reset, synchroniser, qualified) | crossings |
+| Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
+| Utilization of the L | 46% at start | 45.8% from the netlist | floorplan, route-1 |
+| Cells | about 50,000 | 100,578 placed; about 7,000 hold buffers were added after the tree | place-5, route-1 |
+| SLVT share | at most 35% of instances | 6.95% placed | check_slvt, place-5 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch | scan stage, route-1 |
+| Routing layers | signals M1 to M7 | flow set to M2 to M7; global route 0 overflow | route-1 |
+| Static IR drop | 3% per rail | not measured | no routed layout |
+| Bank bus length | 1.3 x Manhattan | not measured | no routed layout |
 
 ## What is closed and what is open
 
@@ -50,56 +59,85 @@ Closed:
 
 - Specification, interface, integration notes and the design review
   table (doc/), with every finding tied to a run.
-- Bit-exact reference model and vectors; the full RTL passes all ten
-  bench runs, coverage and the mutant bar.
-- The L floorplan, power grid, scan-flop swap with eight stitched chains,
-  and placement, from the project's own OpenROAD stages, with the
-  floorplan check passing.
+- Bit-exact reference model and vectors. The full RTL passes all ten bench
+  runs, coverage and the mutant bar, and gate simulation passes every run
+  on the synthesized and the final netlist.
+- RTL freeze at commit 754baff, with the outline it gives
+  (runs/rtl_freeze.rst).
+- The flow from committed scripts through synthesis, the L floorplan,
+  power grid, scan-flop swap with eight stitched chains, placement, clock
+  trees, timing repair at both corners and in both modes, and global
+  routing on M2 to M7. Detailed routing, fill, GDS and the ECO stage exist
+  as scripts (flow/route.tcl, finish.tcl, views.tcl, eco.tcl).
+- Sign-off configuration for both modes, with the crossing list, the scan
+  insertion, the supply feed points at the chip's M8 strap crossings and
+  the macros' power.
 
 Open:
 
-- Placed setup slack is -49.1 ps (TNS -0.46 ns), inside the 5% gate for
-  going on, but not yet met. The worst paths lie in lane F's blend
-  (runs/place_4.rst).
-- Clock tree, routing, GDS and a whole `signoff run` have not been done,
-  so timing at sign-off, IR drop, DRC, LVS, the bank bus lengths and the
-  scan flush on the final netlist are not measured. Each stands in
-  `signoff/pending`.
+- Detailed routing of run route-1 was slow to converge: its first pass
+  took 51 minutes and left 33,873 markers, most of them end-of-line and
+  spacing markers on M2, the pin-access layer. Fill, GDS, the ECO stage
+  and the whole `signoff run` follow once it ends. The ECO script
+  (flow/eco.tcl) has not yet run on any database.
+- Timing at sign-off is not measured. The flow's estimate at global route
+  is setup -4.4 ps at SS and hold -14.5 ps at FF.
+- The clock tree spreads register arrivals over about 100 ps (5th to 95th
+  percentile, runs/cts_1.rst), and about 7,000 hold buffers were needed.
+  Signoff's port-register skew bar (30 ps of the mean at ASAP7) is likely
+  to fail until the tree is balanced by hand.
+- The rtl check finds 364 of 13,471 registers whose next state differs
+  from the RTL from matching random states, all in the top two bits of
+  each accumulator half of the substitution lanes. equiv and gate
+  simulation pass; the cause is not found yet.
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
-- Three mutants survive and need better tests: the Gram array's pass
-  flag without its reset (gram_array.v:189), bit 4 of the forward lane's
-  schedule compare (solve_forward.v:133), and the output order condition
-  (symbol_output.v:66).
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- The crossing list for `signoff` and the supply feed points for the IR
-  analysis are not written yet.
-- `make signoff`, the rebuild to GDS with the whole sign-off run, is not
-  written yet; the clock-tree, routing and finishing stages exist as
-  scripts but have not run on this design.
-- CI runs placement with timing-driven global placement, which takes
-  about 40 minutes at this size, over the 20-minute aim.
+- CI takes about 55 minutes, over its 20-minute aim, because it places
+  the full design.
 
 Flat timing across levels does not apply: the block is one flat level.
+The SDC sets no clock-path slew limit, so the project has no slew script
+of its own; signoff's clocks check judges clock-pin slew.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, and the four-state simulation |
-| `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and global placement, with their checks |
-| `make place` | The flow through detailed placement |
+| `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
+| `make finish` | The flow through clock trees, routing, fill and GDS (build/flow/8_final.*) |
+| `make eco` | Timing repair on the routed database, then fill and GDS again (build/flow/9_eco.*) |
+| `make signoff` | Everything above from a clean checkout, the project's own checks on the final views, and the whole `signoff run` |
 | `make test-early` | `signoff run --early` on the placed database |
+| `make feed-points` | Writes the supply feed points again and compares them with the committed file |
 | `scripts/run_bench.sh` | The ten bench runs in Verilator without signoff |
-| `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make test-early`) |
+| `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
+
+`make signoff` takes several hours and runs outside CI. CI itself takes
+about 55 minutes, most of it placement, which is over its 20-minute aim.
 
 Tools that the project needs, as installed on the build machine:
 `signoff` (the sign-off command), OpenROAD and OpenROAD-flow-scripts
 (`$FLOW_HOME`, ASAP7 platform), Yosys, Verilator 5, Icarus Verilog,
 KLayout and Python 3. The build folder `build/` may be a link to a cache
 folder; every result rebuilds from the committed files.
+
+## The project's own checks
+
+| Script | What it judges |
+|---|---|
+| `scripts/check_floorplan.tcl` | L outline and utilization, keep-outs, pin edges, macro orientation, routing layers, scan chains |
+| `scripts/check_slvt.tcl` | SLVT share of instances, at most 35% |
+| `scripts/check_bus_length.tcl` | Each bank read bus's routed length against 1.3 times its Manhattan distance |
+| `scripts/scan_flush.sh` | A pattern shifted through all eight chains of the final netlist |
+| `scripts/four_state_sim.sh` | No control output unknown after reset, in Icarus |
+| `scripts/feed_points.tcl` | Generates the feed points that the IR analysis uses |
+| `scripts/congestion_picture.py` | Routed wire density map from a DEF |
+
+Each was seen to fail once on a bad input (runs/own_checks.rst).
 
 ## Layout of the repository
 
@@ -113,5 +151,5 @@ folder; every result rebuilds from the committed files.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Synthesis settings and the OpenROAD stages |
 | `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configuration, locked limits, feed points and open items |
 | `runs/` | Run table and records |

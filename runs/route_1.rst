@@ -50,9 +50,14 @@ pass after 51 minutes with 33,873 markers, most of them on M2::
    Short            0   2344    468    341    136     68
    eolKeepOut       0  11256    936    552     84     15
 
-The second pass was at 30% with 25,391 markers after 23 minutes when this
+The second pass took 80 minutes and left 4,688 markers, again mostly on
+M2 (1,791 end-of-line keep-out, 385 recheck, 335 end-of-line, 216 shorts)
+and 583 spacing markers on M3. Later passes were still running when this
 record was written, so fill, GDS and the whole sign-off run had not run.
+
 Global routing shows no shortage of tracks, so the markers come from pin
 access and local density on M2 rather than from congestion. About 7,000
-hold buffers sit among the cells placed at 60% density. The settings for
-the next run follow from the final marker count and its locations.
+hold buffers sit among cells placed at a target density of 60%. The
+next run should lower the local density (placement density or cell
+padding) and reduce the hold buffers through a better balanced tree,
+and be judged on the first-pass marker count.

@@ -103,14 +103,14 @@ that decided something have a record of their own below the table.
 
    * - route-1
      - 754baff, flow of 49abf45
-     - detailed routing, first pass done
+     - detailed routing, second pass done
      - 100,578 placed, about 7,000 hold buffers added
      - 13,607 (synthesis)
      - -4.4 (flow, global route)
      - -0.015 (flow, global route)
      - -14.5 (flow, global route)
      - 0 at global route
-     - 33,873 markers after the first pass
+     - 33,873 markers after the first pass, 4,688 after the second
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first

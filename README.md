@@ -77,7 +77,8 @@ Open:
 
 - Detailed routing of run route-1 was slow to converge: its first pass
   took 51 minutes and left 33,873 markers, most of them end-of-line and
-  spacing markers on M2, the pin-access layer. Fill, GDS, the ECO stage
+  spacing markers on M2, the pin-access layer, and its second pass took
+  80 minutes and left 4,688. Fill, GDS, the ECO stage
   and the whole `signoff run` follow once it ends. The ECO script
   (flow/eco.tcl) has not yet run on any database.
 - Timing at sign-off is not measured. The flow's estimate at global route

@@ -46,7 +46,7 @@ of commit 754baff throughout.
 | Crossings | every crossing by a listed scheme | passes (reset, synchroniser, qualified) | crossings |
 | Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
 | Utilization of the L | 46% at start | 45.8% from the netlist | floorplan, route-1 |
-| Cells | about 50,000 | 100,578 placed; about 7,000 hold buffers were added after the tree | place-5, route-1 |
+| Cells | about 50,000 | 100,578 placed standard cells (107,256 instances with taps and macros); about 7,000 hold buffers were added after the tree | place-5, route-1 |
 | SLVT share | at most 35% of instances | 6.95% placed | check_slvt, place-5 |
 | Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch | scan stage, route-1 |
 | Routing layers | signals M1 to M7 | flow set to M2 to M7; global route 0 overflow | route-1 |

@@ -177,8 +177,8 @@ clean-flow:
 
 SIGNOFF_CONFIG := signoff/cholesky_precoder.toml
 
-.PHONY: test test-model test-vectors test-bench test-early four-state
-test: test-model test-vectors test-bench four-state
+.PHONY: test test-model test-vectors test-bench test-early four-state merged-sign-bits
+test: test-model test-vectors test-bench four-state merged-sign-bits
 
 test-model:
 	python3 model/test_model.py
@@ -196,6 +196,11 @@ test-bench:
 
 four-state:
 	scripts/four_state_sim.sh
+
+# Proof that the registers which synthesis merges in the substitution
+# MAC hold equal next states in the RTL (see signoff/pending, rtl)
+merged-sign-bits:
+	scripts/merged_sign_bits.sh
 
 # Constraints and taps on the placed database
 test-early: $(BUILD)/5_place.odb

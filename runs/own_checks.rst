@@ -39,6 +39,9 @@ with status 1 and printed the line below.
    * - congestion_picture.py
      - DEF with a die and no nets
      - FAIL congestion_picture: ... holds no routed signal wire on M2-M3-M4-M5-M6-M7
+   * - merged_sign_bits.sh
+     - its --bad option: sum bit 35 against bit 32 (commit after c248518)
+     - SAT proof finished - model found: FAIL! ... FAIL merged_sign_bits
 
 The RTL copy and the cut chain report were made in scratch folders
 outside the repository.

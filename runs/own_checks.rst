@@ -24,6 +24,9 @@ with status 1 and printed the line below.
    * - check_bus_length.tcl
      - placed database, no routes
      - FAIL bus_length: ... rd_out[0]: net anchors.channel_bank[0].bank.rdata[0] has no routed wire
+   * - check_bus_length.tcl (path measure)
+     - routed database of run route-2 (8_final), a real finding
+     - FAIL bus_length: 6 of 8 buses over the limit, worst ratio 4.589 at factors.bank\[0\].macro.macro rd_out[106] (limit 1.30)
    * - check_floorplan.tcl
      - power-grid database, before scan stitching
      - CHECK FAIL chains: 8 chains of 0 0 0 0 0 0 0 0 flops
@@ -42,6 +45,13 @@ with status 1 and printed the line below.
    * - merged_sign_bits.sh
      - its --bad option: sum bit 35 against bit 32 (commit after c248518)
      - SAT proof finished - model found: FAIL! ... FAIL merged_sign_bits
+
+check_bus_length.tcl first summed every branch of a bit's nets; it
+now follows the routed path from the macro pin to the farthest load,
+splitting each segment where a branch starts on it, which is what the
+requirement measures. check_floorplan.tcl traced a register's clock
+through at most 12 cells and so lost the domain behind the built tree
+(16 levels on the ungated branches of route-2); it now follows 64.
 
 The RTL copy and the cut chain report were made in scratch folders
 outside the repository.

@@ -399,9 +399,12 @@ proc scan_loads {net} {
   return [list $found $nets]
 }
 
+# The clock port that reaches a register, traced back through the clock
+# tree's buffers, delay cells and clock gates. A built tree is deeper
+# than 12 levels where delay buffers balance the gated branches.
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 12} {incr depth} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [$bterm getName]
     }

@@ -84,8 +84,9 @@ are named by their plusargs (test=NAME).
      - The macro clock pins stay on the clock tree, whose builder puts
        them with the clock gates ahead of the registers, and hold repair
        runs at both corners after the tree and at global route
-     - runs cts-1 and route-1; signoff's fast-corner hold on the routed
-       layout is not yet run
+     - runs cts-1, route-1 and route-2; signoff's hold at FF on the
+       routed layout of route-2 meets every one of the 1,816 macro-input
+       paths, the worst by 1.1 ps (channel bank 1, wd_in[2])
    * - C1
      - A register write of ANCHORS = 20 while slot 5 is solved and slot 6
        has 25 anchors in makes tone 492 use anchor 19 alone and leaves

@@ -111,13 +111,24 @@ that decided something have a record of their own below the table.
      - -14.5 (flow, global route)
      - 0 at global route
      - 33,873 markers after the first pass, 4,688 after the second
+   * - route-2
+     - 754baff, route-1's tree, route stage of e5f80cb
+     - routed, filled, GDS (8_final); whole sign-off run
+     - 116,729 logic cells after routing
+     - not read
+     - -15.5 (sign-off, func, SS)
+     - -0.027 (sign-off, func, SS)
+     - -15.0 (sign-off, func, FF)
+     - 0 at global route
+     - 0 markers after 7 passes (3 h 10 min)
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
 synchronizer stage off the end of the cfg_clk segment of chain 0, and its
 slack is the ideal-clock figure that the clock tree stage starts from.
 The slack of route-1 is the flow's own estimate with global-route
-parasitics and propagated clocks, after repair.
+parasitics and propagated clocks, after repair. The slack of route-2 is
+that of `signoff run` on its routed layout (runs/route_2.rst).
 
 Every run used GRAM_ELEMENTS = 2, the smallest value that the
 architecture allows. At 2 the design already has about twice the planned
@@ -134,5 +145,6 @@ Records:
 - :doc:`cts_1`
 - :doc:`function_2`
 - :doc:`route_1`
+- :doc:`route_2`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

@@ -56,7 +56,7 @@ commit 754baff throughout.
 | Cells | about 50,000 | 116,729 logic cells after routing (100,578 placed before the tree) | check_slvt, route-2 |
 | SLVT share | at most 35% of instances | 6.75% | check_slvt, route-2 |
 | Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; chains pass the floorplan check on the routed layout | check_floorplan, route-2 |
-| Static IR drop | 3% per rail | IR_FIGURE | signoff ir, route-2 |
+| Static IR drop | 3% per rail | not yet measured: the power and ir checks of the whole run had not ended when these figures were written | signoff ir, route-2 |
 | Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, route-2 |
 
 ## What is closed and what is open

@@ -116,5 +116,44 @@ and .gds. The own checks on 8_final (logs in the build folder):
 5 Sign-off
 ==========
 
-See the sign-off section of runs/runs.rst and signoff/pending for the
-whole `signoff run` on this layout.
+The whole run, on commit fcb2d67's configuration and signoff 1.6d::
+
+   signoff run signoff/cholesky_precoder.toml -D flow=build/flow2 \
+     -D stage=8_final -j 10 --record --out build/signoff_route2
+
+took 3,695 s (the ir check ended last). Its summary line::
+
+   SIGNOFF FAIL cholesky_precoder (not signed off): 15 passed; failed: routing,
+   antenna, power, lvs, corners, parasitics, sdc, constrained, exceptions,
+   record; open: rtl, ir, drc, slack, clocks, electrical
+
+Every check listed as failed failed only because its pending row, written
+before any routed layout existed, had nothing left to fail; those rows are
+removed. The open checks, with their figures:
+
+* slack: setup -15.5 ps at func/SS on 3 endpoints (runs/excerpts/
+  route2_setup_func_SS.txt); hold -15.9 ps at SS and -15.0 ps at FF on 2
+  and 14 endpoints, mostly port paths (runs/excerpts/
+  route2_hold_func_FF.txt). Every one of the 1,816 macro-input hold paths
+  is met at FF, the worst by 1.1 ps.
+* clocks: port registers up to 65 ps from their mean arrival at SS (at
+  most 50), 65 of 853 over; clock-pin slew 73.7 ps at TT on 5 pins.
+* electrical: one TIELOx1 drives 91 constant inputs across the die (4.6 ns
+  of slew); 17 further pins at SS up to 0.39 ns (at most 0.32).
+* ir: VDD 1.93%; VSS 6.56% (45.9 mV) along the cell row at y = 117.18 um
+  below factor banks 1 and 2. Power in the workload 81.7 mW.
+* drc: 162 V1.S.3 markers in 139 of 693 windows.
+* rtl: 384 of 13,487 registers differ (signoff/pending gives the causes).
+
+Figures written to runs/signoff.csv: bench_tone_symbol_cycles 32, cell
+area 16,072 um2, die 66,929 um2, wire 735,320 um, power 81.742 mW, setup
+slack -0.0155 ns, hold slack -0.0159 ns, 55,194 timed endpoints.
+
+6 ECO
+=====
+
+flow/eco.tcl was then started on 8_final (6 threads): it gave each of the
+91 constant loads its own tie cell (16 TIEHI, 95 TIELO inserted),
+repaired 8 slew nets (9 buffers), fixed the 3 setup endpoints by Vt swaps
+(flow's WNS +0.2 ps) and inserted 863 hold buffers to a 10 ps margin;
+1,851 nets were routed again. Its result is not judged in this record.

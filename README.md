@@ -23,7 +23,9 @@ no detailed-routing marker, filled and written to GDS (run route-2), and
 the whole `signoff run` has run on that layout. Its open items are
 listed below and in `signoff/pending`: setup and hold misses of about
 15 ps, the clock tree's port skew and slew, one constant net's slew, the
-rtl check, and the results noted there. The ECO stage that repairs the
+VSS drop on one cell row, 162 via-spacing markers in the GDS, and the
+rtl check. The verdict of that run is SIGNOFF FAIL only because ten
+pending rows had nothing left to fail; those rows are removed here. The ECO stage that repairs the
 timing and slew misses has been written but not yet judged by sign-off.
 
 ## Targets and results
@@ -56,7 +58,7 @@ commit 754baff throughout.
 | Cells | about 50,000 | 116,729 logic cells after routing (100,578 placed before the tree) | check_slvt, route-2 |
 | SLVT share | at most 35% of instances | 6.75% | check_slvt, route-2 |
 | Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; chains pass the floorplan check on the routed layout | check_floorplan, route-2 |
-| Static IR drop | 3% per rail | not yet measured: the power and ir checks of the whole run had not ended when these figures were written | signoff ir, route-2 |
+| Static IR drop | 3% per rail | VDD 1.93%, VSS 6.56% (45.9 mV on one cell row below two factor banks); 81.7 mW in the workload | signoff ir and power, route-2 |
 | Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, route-2 |
 
 ## What is closed and what is open
@@ -77,7 +79,8 @@ Closed:
 - Sign-off checks that pass on the routed layout of route-2: lock,
   design, bench, coverage, mutants, gatesim, equiv, structure, crossings,
   size, placement, macros, grid, routing, antenna, lvs, corners,
-  parasitics, sdc, constrained, exceptions.
+  parasitics, sdc, constrained, exceptions, power, goals, record
+  (runs/signoff.csv).
 
 Open:
 
@@ -100,7 +103,14 @@ Open:
   Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses
   first or with a layer assignment is not yet tried.
-- The rtl check finds 364 of 13,471 registers whose next state differs
+- Static IR drop on VSS is 6.56% (at most 3%) along one cell row just
+  below factor banks 1 and 2, whose VSS rail reaches the grid only far
+  away; VDD's worst is 1.93% and both rails average about 1 mV.
+- The deck finds 162 V1.S.3 markers (corner-to-corner spacing of two V1
+  cuts without an M2 end-cap) in the 139 of 693 windows that it ran on,
+  spread over the die. The router does not know this rule; the cause in
+  the layout is not yet read.
+- The rtl check finds 384 of 13,487 registers whose next state differs
   from the RTL from matching random states. 64 are registers that
   synthesis merges because their next states are equal, which
   scripts/merged_sign_bits.sh proves; the rest come from the weight

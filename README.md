@@ -13,8 +13,8 @@ the precoded layer symbols. The block holds eight SRAM macros (four
 
 The picture is the routed and filled database of run route-2
 (build/flow2/8_final), written by `scripts/layout_picture.tcl` at 700
-pixels. The four factor banks stand in the west half of the upper arm,
-the four channel banks in the east of the lower arm; the north-east
+pixels. The four factor banks stand in the north-west arm of the L, the
+four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
 **Status: not signed off.** The RTL is frozen and passes its testbench,
@@ -24,9 +24,10 @@ the whole `signoff run` has run on that layout. Its open items are
 listed below and in `signoff/pending`: setup and hold misses of about
 15 ps, the clock tree's port skew and slew, one constant net's slew, the
 VSS drop on one cell row, 162 via-spacing markers in the GDS, and the
-rtl check. The verdict of that run is SIGNOFF FAIL only because ten
-pending rows had nothing left to fail; those rows are removed here. The ECO stage that repairs the
-timing and slew misses has been written but not yet judged by sign-off.
+rtl check. That run's verdict was SIGNOFF FAIL only because ten pending
+rows, written before any routed layout existed, had nothing left to
+fail; those rows are removed here. The ECO stage that repairs the timing
+and slew misses has been written but not yet judged by sign-off.
 
 ## Targets and results
 

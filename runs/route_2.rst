@@ -110,6 +110,9 @@ and .gds. The own checks on 8_final (logs in the build folder):
   wires were read (rdata[12] of factor bank 0, ratio about 2.6), the data
   leaves the pin on M4, climbs over the macro to M5, drops 19.6 um south
   to an M6 track, runs west on it and climbs back to the load's row.
+* scan_flush.sh on the routed netlist (8_final.v): PASS, 0 of 783
+  shifted bits wrong in 8 chains of 13,281 flops. Its chain tracing took
+  about 80 minutes on this netlist.
 * congestion_picture.py: 2,013 tiles of 5 um, worst 40.2% of tracks,
   none above 70% (doc/img/congestion.png).
 
@@ -156,4 +159,8 @@ flow/eco.tcl was then started on 8_final (6 threads): it gave each of the
 91 constant loads its own tie cell (16 TIEHI, 95 TIELO inserted),
 repaired 8 slew nets (9 buffers), fixed the 3 setup endpoints by Vt swaps
 (flow's WNS +0.2 ps) and inserted 863 hold buffers to a 10 ps margin;
-1,851 nets were routed again. Its result is not judged in this record.
+1,851 nets were routed again. Pin access took 18 minutes, and the first
+detailed pass walked the whole die (20% after 16 minutes), so the ECO's
+routing costs about as much as a full pass rather than the few minutes
+that 1,851 nets would need. It had not ended when this record was
+written, and its result is not judged here.

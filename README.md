@@ -99,7 +99,9 @@ Open:
   stage now gives each load its own tie cell.
 - The ECO stage (flow/eco.tcl: tie fanout, slew, setup and hold repair on
   the routed database, incremental routing, fill and GDS) was started on
-  route-2 but is not judged by sign-off in these figures.
+  route-2 but is not judged by sign-off in these figures. Its detailed
+  routing walks the whole die in its first pass, which makes an ECO cost
+  about an hour at this size.
 - The read buses of six of the eight banks exceed 1.3 times their
   Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses

@@ -142,7 +142,7 @@ removed. The open checks, with their figures:
 * clocks: port registers up to 65 ps from their mean arrival at SS (at
   most 50), 65 of 853 over; clock-pin slew 73.7 ps at TT on 5 pins.
 * electrical: one TIELOx1 drives 91 constant inputs across the die (4.6 ns
-  of slew); 17 further pins at SS up to 0.39 ns (at most 0.32).
+  of slew); 18 further pins at SS up to 0.39 ns (at most 0.32).
 * ir: VDD 1.93%; VSS 6.56% (45.9 mV) along the cell row at y = 117.18 um
   below factor banks 1 and 2. Power in the workload 81.7 mW.
 * drc: 162 V1.S.3 markers in 139 of 693 windows.

@@ -58,7 +58,7 @@ commit 754baff throughout.
 | Utilization of the L | 46% at start | 45.8% from the netlist; 49.2% with taps, tree and repair after routing | check_floorplan, route-2 |
 | Cells | about 50,000 | 116,729 logic cells after routing (100,578 placed before the tree) | check_slvt, route-2 |
 | SLVT share | at most 35% of instances | 6.75% | check_slvt, route-2 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; chains pass the floorplan check on the routed layout | check_floorplan, route-2 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on the routed layout the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, route-2 |
 | Static IR drop | 3% per rail | VDD 1.93%, VSS 6.56% (45.9 mV on one cell row below two factor banks); 81.7 mW in the workload | signoff ir and power, route-2 |
 | Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, route-2 |
 

@@ -160,7 +160,12 @@ flow/eco.tcl was then started on 8_final (6 threads): it gave each of the
 repaired 8 slew nets (9 buffers), fixed the 3 setup endpoints by Vt swaps
 (flow's WNS +0.2 ps) and inserted 863 hold buffers to a 10 ps margin;
 1,851 nets were routed again. Pin access took 18 minutes, and the first
-detailed pass walked the whole die (20% after 16 minutes), so the ECO's
-routing costs about as much as a full pass rather than the few minutes
-that 1,851 nets would need. It had not ended when this record was
-written, and its result is not judged here.
+detailed pass walked the whole die: at 30% of it, after 28 minutes, the
+router counted 1,224,632 markers, where route-2's own first pass had
+ended with 28,936. The stage was stopped there. The incremental routing
+of eco.tcl (incremental global route around the repair, wires destroyed
+on the touched nets, then detailed_route on the whole database) does not
+work on this database as written: the router treats the design as a
+whole new route and finds it broken almost everywhere. The cause was not
+read; the ECO stage is open, and route-2's 8_final stays the judged
+layout.

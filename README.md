@@ -26,8 +26,8 @@ listed below and in `signoff/pending`: setup and hold misses of about
 VSS drop on one cell row, 162 via-spacing markers in the GDS, and the
 rtl check. That run's verdict was SIGNOFF FAIL only because ten pending
 rows, written before any routed layout existed, had nothing left to
-fail; those rows are removed here. The ECO stage that repairs the timing
-and slew misses has been written but not yet judged by sign-off.
+fail; those rows are removed here. The ECO stage that should repair the
+timing and slew misses does not yet route cleanly (see below).
 
 ## Targets and results
 
@@ -98,10 +98,11 @@ Open:
   the electrical check). The flow lacked a tie-fanout repair; the ECO
   stage now gives each load its own tie cell.
 - The ECO stage (flow/eco.tcl: tie fanout, slew, setup and hold repair on
-  the routed database, incremental routing, fill and GDS) was started on
-  route-2 but is not judged by sign-off in these figures. Its detailed
-  routing walks the whole die in its first pass, which makes an ECO cost
-  about an hour at this size.
+  the routed database, incremental routing, fill and GDS) repaired the
+  misses in the flow's own timing on route-2's 8_final, but its detailed
+  routing then counted 1,224,632 markers at 30% of its first pass and was
+  stopped (runs/route_2.rst). The stage does not yet work; route-2's
+  8_final remains the judged layout.
 - The read buses of six of the eight banks exceed 1.3 times their
   Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses

@@ -95,8 +95,9 @@ Open:
   chains of delay buffers in steps of about 25 ps; a hand-built tree is
   the next step.
 - One tie cell drove 91 constant inputs across the die (4.6 ns of slew,
-  the electrical check). The flow lacked a tie-fanout repair; the ECO
-  stage now gives each load its own tie cell.
+  the electrical check). The flow lacks a tie-fanout repair before
+  placement; the ECO stage gives each load its own tie cell, but does
+  not yet route (below).
 - The ECO stage (flow/eco.tcl: tie fanout, slew, setup and hold repair on
   the routed database, incremental routing, fill and GDS) repaired the
   misses in the flow's own timing on route-2's 8_final, but its detailed

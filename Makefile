@@ -10,10 +10,12 @@ BUILD         ?= build/flow
 THREADS       ?= 8
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOORPLAN_BOX ?=
+# Routing of the ECO stage: full or changed (flow/eco_route.tcl)
+ECO_ROUTE_MODE ?= full
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_BUILD   := $(abspath $(BUILD))
-export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS
+export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS ECO_ROUTE_MODE
 ifneq ($(strip $(FLOORPLAN_BOX)),)
 export FLOORPLAN_BOX
 endif
@@ -33,13 +35,14 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.tcl
 
 SYNTH_INPUTS     := $(VERILOG_FILES) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)
-PDN_INPUTS       := $(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl flow/pdn.tcl $(FLOW_COMMON)
+PDN_INPUTS       := $(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl flow/pdn.tcl flow/rail_vias.tcl $(FLOW_COMMON)
 SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 PLACE_INPUTS     := $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/cts_shift.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
 # stamp(inputs, settings): hash of the files' content and of the settings
 define stamp
@@ -133,11 +136,17 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.hash
 	rm -f $@
 	$(call stage,8_final,flow/finish.tcl)
 
-$(BUILD)/9_eco.hash: $(BUILD)/8_final.odb FORCE
+$(BUILD)/9_1_eco.hash: $(BUILD)/8_final.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(BUILD)/9_1_eco.odb: $(BUILD)/9_1_eco.hash
+	rm -f $@
+	$(call stage,9_1_eco,flow/eco.tcl)
+
+$(BUILD)/9_eco.hash: $(BUILD)/9_1_eco.odb FORCE
+	$(call stamp,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_MODE))
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
 	rm -f $@
-	$(call stage,9_eco,flow/eco.tcl)
+	$(call stage,9_eco,flow/eco_route.tcl)
 
 # ------------------------------------------------------------------
 # Targets

@@ -1,17 +1,32 @@
 # ------------------------------------------------------------------
-# eco.tcl : timing repair on the routed database
+# eco.tcl : repair on the routed database (stage 9_1_eco)
 # ------------------------------------------------------------------
+# Reads the routed, filled database, repairs what sign-off of the
+# routed layout found, and writes 9_1_eco.odb with new guides for the
+# nets that changed and their names in 9_1_eco.nets. eco_route.tcl
+# routes them. Each step names the sign-off item that it answers.
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/rail_vias.tcl
 
 open_stage 8_final
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer \
   -clock $min_clock_layer-$max_routing_layer
 set_wire_rc -clock -layer $cts_wire_layer
+
+# Margins of this stage, in ps, over the flow's own: sign-off read
+# route-2's port-path hold 10 ps worse than the flow did (FF: -15.0
+# against -5.4), and setup needs a little room for the new routes.
+set eco_setup_margin      5
+set eco_port_hold_margin  20
+# Clock-pin slew: sign-off allows 60 ps at TT; route-2 read 79.4 ps at
+# SS where TT read 73.7, so pins over 62 ps at SS are mended.
+set eco_clock_slew_ss     62.0
 
 # ------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -19,15 +34,9 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_eco_before.spef
-read_spef $build/9_eco_before.spef
+write_spef $build/9_1_eco_before.spef
+read_spef $build/9_1_eco_before.spef
 report_slack "routed, before the ECO"
-
-# ------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------
-# Only new and resized cells may move: the rest are locked through
-# legalization, so that few routes need to change.
 
 remove_fillers
 
@@ -54,8 +63,118 @@ foreach net [$block getNets] {
   }
 }
 
+# ------------------------------------------------------------------
+# Supply (ir): rails at the macros' lower edge
+# ------------------------------------------------------------------
+
+set joined [join_end_rails $block M5 $pdn_m5_width]
+puts "ECO rails joined to the grid: $joined straps extended"
+
 global_route -start_incremental
 
+# ------------------------------------------------------------------
+# Clock tree (clocks)
+# ------------------------------------------------------------------
+# Port skew: the output registers of sym_out_data sit behind their own
+# clock gate, whose branch has one buffer level more than the other
+# gated branches; route-2 clocked them 51 to 55 ps after the mean of
+# the port registers at SS (at most 50). The gate's clock input moves
+# one buffer up the tree, which is about 30 ps earlier.
+
+proc clock_driver {iterm} {
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+
+set reg NULL
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq {sym_out_data[0]$_DFFE_PP_}} {
+    set reg $inst
+  }
+}
+if {$reg eq "NULL"} {
+  error "ECO: the register sym_out_data\[0\] is not in the database"
+}
+set pin [$reg findITerm CLK]
+set gate NULL
+for {set level 0} {$level < 8} {incr level} {
+  set driver [clock_driver $pin]
+  if {$driver eq "NULL"} {
+    break
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gate $inst
+    break
+  }
+  set pin [$inst findITerm A]
+}
+if {$gate eq "NULL"} {
+  error "ECO: no clock gate above sym_out_data\[0\]"
+}
+set gate_clk [$gate findITerm CLK]
+set feeder [[clock_driver $gate_clk] getInst]
+if {![string match BUF* [[$feeder getMaster] getName]]} {
+  error "ECO: the gate [$gate getName] is fed by [$feeder getName], not a buffer"
+}
+set upper_net [[$feeder findITerm A] getNet]
+$gate_clk disconnect
+$gate_clk connect $upper_net
+puts "ECO clock gate [$gate getName] moved from [$feeder getName] to net [$upper_net getName]"
+
+# Clock-pin slew: the drivers of the pins over the limit are upsized one
+# step and moved to the centre of their loads.
+set upsize {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set mended {}
+set worst_of {}
+foreach sta_pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+  set slew [get_property $sta_pin slew_max_rise]
+  if {$slew <= $eco_clock_slew_ss} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of [get_nets -of $sta_pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set name [[sta::sta_to_db_inst [get_cells -of $driver]] getName]
+  if {![dict exists $worst_of $name] || [dict get $worst_of $name] < $slew} {
+    dict set worst_of $name $slew
+  }
+}
+dict for {name slew} $worst_of {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set loads {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[dict exists $upsize $master]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+  }
+  set sx 0
+  set sy 0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set n [llength $loads]
+  $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  lappend mended $name
+  puts [format "ECO clock driver %s (%s -> %s) of %d loads, worst slew %.1f ps at SS" \
+    $name $master [[$inst getMaster] getName] $n $slew]
+}
+
+# ------------------------------------------------------------------
+# Constant inputs and slew (electrical)
+# ------------------------------------------------------------------
 # A tie cell drives every constant input of the synthesized netlist from
 # one place (route-2: one TIELOx1 with 91 loads across the die, 4.6 ns
 # of slew at the far flops). Each load gets a tie cell of its own, near
@@ -75,12 +194,55 @@ foreach master $tie_masters {
 }
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+
+# ------------------------------------------------------------------
+# Timing (slack)
+# ------------------------------------------------------------------
+
+repair_timing -setup -setup_margin [expr {$setup_margin + $eco_setup_margin}]
 repair_timing -hold -hold_margin $hold_margin
+
+# Port paths get the larger hold margin: one delay buffer ahead of each
+# register input that an input port reaches with less slack than that.
+set hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_buffers 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+                    -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+                    -unique_paths_to_endpoint -slack_max $eco_port_hold_margin] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} {
+        continue
+      }
+      dict set ends [get_full_name $end] [get_property $path slack]
+    }
+  }
+  if {[dict size $ends] == 0} {
+    break
+  }
+  dict for {name slack} $ends {
+    incr port_hold_buffers
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_pins $name] \
+      -buffer_name eco_port_hold_$port_hold_buffers \
+      -net_name eco_port_hold_net_$port_hold_buffers
+  }
+  puts "ECO port hold round $round: [dict size $ends] register inputs delayed"
+}
+report_slack "repaired, before legalization"
+
+# ------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------
+# Only new, resized and moved cells may move: the rest are locked, so
+# that few routes need to change.
 
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED" &&
+      [dict get $start $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -89,9 +251,9 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
-# Nets whose pins changed, or whose cells were added, resized or moved,
-# are routed again
+# Nets whose pins changed, or whose cells were added, resized or moved
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -121,33 +283,13 @@ dict for {name net} $changed {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO [dict size $changed] nets routed again"
+puts "ECO [dict size $changed] nets changed"
+set list [open $build/9_1_eco.nets w]
+puts $list [join [lsort [dict keys $changed]] \n]
+close $list
+
 global_connect
 global_route -end_incremental
+report_slack "after the ECO's repair (routed parasitics, new nets unestimated)"
 
-# Capped as in the route stage, so that the stage always ends
-detailed_route -output_drc $build/reports/9_eco_drc.rpt -verbose 1 \
-  -droute_end_iter 24
-
-# ------------------------------------------------------------------
-# Fill and views
-# ------------------------------------------------------------------
-
-set fill_cells {}
-foreach flavour $vt_flavours {
-  foreach name $fill_cell_names {
-    lappend fill_cells ${name}_ASAP7_75t_$flavour
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db [stage_db 9_eco]
-set views_stage 9_eco
-source $project/flow/views.tcl
-
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
-report_slack "after the ECO"
+write_db [stage_db 9_1_eco]

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/rail_vias.tcl
 
 open_stage 2_floorplan
 source $build/outline.tcl
@@ -48,6 +49,11 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# The rail between a strap's end and a macro's halo is joined too
+# (rail_vias.tcl)
+puts "rails joined to the grid: [join_end_rails $block M5 $pdn_m5_width] straps extended"
+puts "via1 landings capped: [widen_rail_pads $block $pdn_via1_cap] stacks"
 
 # ------------------------------------------------------------------
 # Checks

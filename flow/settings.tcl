@@ -61,6 +61,7 @@ set pdn_m7_width          0.544
 set pdn_m7_pitch          10.800
 set pdn_macro_m5_pitch    2.700
 # Via arrays between M6 and M7 at the default pitch break V6 spacing
+set pdn_via1_cap          0.054
 set pdn_m6_m7_cut_pitch   0.078
 
 # ------------------------------------------------------------------

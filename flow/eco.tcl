@@ -127,12 +127,15 @@ $gate_clk disconnect
 $gate_clk connect $upper_net
 puts "ECO clock gate [$gate getName] moved from [$feeder getName] to net [$upper_net getName]"
 
-# Clock-pin slew: the drivers of the pins over the limit are upsized one
-# step and moved to the centre of their loads.
+# Clock-pin slew: the drivers of register and gate clock pins over the
+# limit are upsized one step in place. Eco-1 also moved them to the
+# centre of their loads, which put the two SRAM clock drivers inside the
+# macros' outlines and clocked factor bank 2 about 100 ps late
+# (runs/eco_1.rst), so no driver moves, and SRAM clock pins, which the
+# clock-pin slew limit does not cover, are left out.
 set upsize {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set mended {}
 set worst_of {}
-foreach sta_pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+foreach sta_pin [get_pins -hierarchical */CLK] {
   set slew [get_property $sta_pin slew_max_rise]
   if {$slew <= $eco_clock_slew_ss} {
     continue
@@ -149,27 +152,18 @@ foreach sta_pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical *
 dict for {name slew} $worst_of {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  set loads {}
+  set drives_macro 0
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set drives_macro 1
     }
   }
-  if {[dict exists $upsize $master]} {
-    $inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+  if {$drives_macro || ![dict exists $upsize $master]} {
+    continue
   }
-  set sx 0
-  set sy 0
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set n [llength $loads]
-  $inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
-  lappend mended $name
-  puts [format "ECO clock driver %s (%s -> %s) of %d loads, worst slew %.1f ps at SS" \
-    $name $master [[$inst getMaster] getName] $n $slew]
+  $inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
+  puts [format "ECO clock driver %s (%s -> %s), worst slew %.1f ps at SS" \
+    $name $master [[$inst getMaster] getName] $slew]
 }
 
 # ------------------------------------------------------------------

@@ -19,48 +19,47 @@ quarter is the notch.
 
 **Status: not signed off.** The RTL is frozen and passes its testbench,
 coverage, mutants and gate simulation. The whole design is routed with
-no detailed-routing marker, filled and written to GDS (run route-2), and
-the whole `signoff run` has run on that layout. Its open items are
-listed below and in `signoff/pending`: setup and hold misses of about
-15 ps, the clock tree's port skew and slew, one constant net's slew, the
-VSS drop on one cell row, 162 via-spacing markers in the GDS, and the
-rtl check. That run's verdict was SIGNOFF FAIL only because ten pending
-rows, written before any routed layout existed, had nothing left to
-fail; those rows are removed here. The ECO stage that should repair the
-timing and slew misses does not yet route cleanly (see below).
+no detailed-routing marker, filled and written to GDS, and the whole
+`signoff run` has run on that layout. The latest judged layout is that
+of run eco-1 (build/flow2/9_eco): the ECO stages repaired route-2 and
+routed the whole design again. On it ir and drc pass; rtl, slack,
+clocks and electrical stay open and are listed below and in
+`signoff/pending`. The verdict was SIGNOFF FAIL, also because the
+pending rows of ir and drc had nothing left to fail; those rows are
+removed here.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
 Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4ae046c and from the whole
-run below. Layout figures come from run route-2 (runs/route_2.rst): the
-clock-tree database of run route-1 (flow of commit 49abf45) routed with
-the route stage of commit e5f80cb and finished with finish.tcl, judged
-by `signoff run signoff/cholesky_precoder.toml -D flow=build/flow2 -D
-stage=8_final` (whole run, signoff 1.6d). The RTL is the frozen RTL of
-commit 754baff throughout.
+run below. Layout figures come from run eco-1 (runs/eco_1.rst): route-2's
+routed database (runs/route_2.rst) taken through flow/eco.tcl and
+flow/eco_route.tcl of commit d411e20, judged by `signoff run
+signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=9_eco`
+(whole run). The RTL is the frozen RTL of commit 754baff throughout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -15.5 ps, TNS -27 ps (3 of 27,489 endpoints) | signoff slack, route-2 |
-| Hold | met at SS and FF | WNS -15.9 ps at SS, -15.0 ps at FF (2 and 14 endpoints, scan_in ports) | signoff slack, route-2 |
-| Shift mode | setup and hold met at 100 MHz | setup met; hold as func (the same scan_in paths) | signoff slack, route-2 |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -3.3 ps, TNS -4.6 ps (2 of 27,489 endpoints) | signoff slack, eco-1 |
+| Hold | met at SS and FF | WNS -48.6 ps at FF, -3.3 ps at SS (459 and 1 endpoints, SRAM data inputs of the factor banks, see below) | signoff slack, eco-1 |
+| Shift mode | setup and hold met at 100 MHz | setup met; hold as func (the same SRAM inputs) | signoff slack, eco-1 |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, route-2 |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-1 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
-| Crossings | every crossing by a listed scheme | passes | crossings, route-2 |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 65 ps (65 of 853 over); 73.7 ps on 5 pins | signoff clocks, route-2 |
-| Routing | no marker; signals on M1 to M7 | 0 markers after 7 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, route-2 |
+| Crossings | every crossing by a listed scheme | passes | crossings, eco-1 |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 61.6 ps at SS (5 of 853 over), 45.2 ps at TT; slew 47.4 ps | signoff clocks, eco-1 |
+| Routing | no marker; signals on M1 to M7 | 0 markers after 7 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-1 |
+| DRC | no judged marker | 0 in the 139 of 693 windows that the deck ran on (route-2: 162 V1.S.3) | signoff drc, eco-1 |
 | Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
-| Utilization of the L | 46% at start | 45.8% from the netlist; 49.2% with taps, tree and repair after routing | check_floorplan, route-2 |
-| Cells | about 50,000 | 116,729 logic cells after routing (100,578 placed before the tree) | check_slvt, route-2 |
-| SLVT share | at most 35% of instances | 6.75% | check_slvt, route-2 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on the routed layout the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, route-2 |
-| Static IR drop | 3% per rail | VDD 1.93%, VSS 6.56% (45.9 mV on one cell row below two factor banks); 81.7 mW in the workload | signoff ir and power, route-2 |
-| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, route-2 |
+| Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
+| Cells | about 50,000 | 118,049 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-1 |
+| SLVT share | at most 35% of instances | 6.68% | check_slvt, eco-1 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; chains pass the floorplan check on eco-1; scan flush passes on route-2 (0 of 783 bits wrong) | check_floorplan, scan_flush |
+| Static IR drop | 3% per rail | VDD 1.68%, VSS 2.81%; 81.8 mW in the workload | signoff ir and power, eco-1 |
+| Bank bus length | 1.3 x Manhattan | 7 of 8 buses over, worst 4.58 (factor bank 0) | check_bus_length, eco-1 |
 
 ## What is closed and what is open
 
@@ -76,54 +75,52 @@ Closed:
 - The flow from committed scripts through synthesis, the L floorplan,
   power grid, scan-flop swap with eight stitched chains, placement, clock
   trees, timing repair at both corners and in both modes, global and
-  detailed routing on M2 to M7 to zero markers, fill, DEF and GDS.
-- Sign-off checks that pass on the routed layout of route-2: lock,
-  design, bench, coverage, mutants, gatesim, equiv, structure, crossings,
-  size, placement, macros, grid, routing, antenna, lvs, corners,
-  parasitics, sdc, constrained, exceptions, power, goals, record
-  (runs/signoff.csv).
+  detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, and
+  the ECO stages on the routed database.
+- Sign-off checks that pass on the routed layout of eco-1: lock, design,
+  bench, coverage, mutants, gatesim, equiv, structure, crossings, size,
+  placement, macros, grid, routing, lvs, corners, parasitics, sdc,
+  constrained, exceptions, power, goals, and ir and drc (runs/signoff.csv).
+  The kit has no antenna rules, so antenna does not apply.
+- Static IR drop: pdngen left the VSS rail between the last strap end
+  and the factor banks' halo joined only beyond the banks' span (6.56%
+  on route-2). flow/rail_vias.tcl extends those 16 straps.
+- The deck's V1.S.3 markers: every one paired a supply via1 with a
+  signal cut beside the rail, both without an M2 end-cap. The supply
+  via1 landings are now extended on M2 (flow/rail_vias.tcl).
+- The tie cell that drove 91 constant inputs: each load has its own tie
+  cell after the ECO.
 
 Open:
 
-- Timing at sign-off misses by about 15 ps: three setup endpoints (a
-  state register to a clock gate's enable in the factor pipeline) and
-  2 to 14 hold endpoints on scan_in paths, whose capture registers are
-  clocked up to 76 ps after the port registers' mean arrival.
-- The clock tree spreads port registers to 65 ps from their mean (at
-  most 50) and five clock pins see 73.7 ps of slew at TT (at most 60).
-  The tree balances the 176 gated branches against the ungated one with
-  chains of delay buffers in steps of about 25 ps; a hand-built tree is
-  the next step.
-- One tie cell drove 91 constant inputs across the die (4.6 ns of slew,
-  the electrical check). The flow lacks a tie-fanout repair before
-  placement; the ECO stage gives each load its own tie cell, but does
-  not yet route (below).
-- The ECO stage (flow/eco.tcl: tie fanout, slew, setup and hold repair on
-  the routed database, incremental routing, fill and GDS) repaired the
-  misses in the flow's own timing on route-2's 8_final, but its detailed
-  routing then counted 1,224,632 markers at 30% of its first pass and was
-  stopped (runs/route_2.rst). The stage does not yet work; route-2's
-  8_final remains the judged layout.
-- The read buses of six of the eight banks exceed 1.3 times their
-  Manhattan distance (worst 4.59, factor bank 0): the data leaves the
+- Hold on the SRAM data inputs of the factor banks misses by up to
+  48.6 ps at FF (459 endpoints). The ECO moved seven clock drivers to the
+  centre of their loads' outlines; for the driver of the factor banks'
+  clock pins that centre lies inside the macros, so bank 2 is clocked
+  about 100 ps late. flow/eco_2.tcl puts the drivers back and routes the
+  changed nets only, and eco.tcl no longer moves drivers; neither has
+  been judged by sign-off yet.
+- Setup misses by 3.3 ps on two endpoints (anchors.factor.word[1] to the
+  wdata[36] registers of the factor banks), whose inputs also see
+  0.3303 ns of slew at SS (at most 0.32, electrical). The flow's own
+  timing did not see either.
+- Port skew at SS is 61.6 ps (at most 50) on five early registers of the
+  Gram array. The tree balances the 176 gated branches against the
+  ungated one with chains of delay buffers in steps of about 25 ps; a
+  hand-built tree is the next step.
+- The read buses of seven of the eight banks exceed 1.3 times their
+  Manhattan distance (worst 4.58, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses
   first or with a layer assignment is not yet tried.
-- Static IR drop on VSS is 6.56% (at most 3%) along one cell row just
-  below factor banks 1 and 2, whose VSS rail reaches the grid only far
-  away; VDD's worst is 1.93% and both rails average about 1 mV.
-- The deck finds 162 V1.S.3 markers (corner-to-corner spacing of two V1
-  cuts without an M2 end-cap) in the 139 of 693 windows that it ran on,
-  spread over the die. The router does not know this rule; the cause in
-  the layout is not yet read.
 - The rtl check finds 384 of 13,487 registers whose next state differs
   from the RTL from matching random states. 64 are registers that
   synthesis merges because their next states are equal, which
   scripts/merged_sign_bits.sh proves; the rest come from the weight
   table of the interpolation lanes, which synthesis maps with a
   registered read. equiv and gate simulation pass.
-- Detailed routing takes 3 h 10 min at 12 threads and 34 GB: most
-  first-pass markers are pin-access markers on M2 among densely placed
-  cells and about 7,000 hold buffers.
+- Routing only the nets that an ECO changes stopped with DRT-1231 (a
+  pin without an access point) in a probe on route-2, so eco-1 routed
+  the whole design again (2 h 19 min at 14 threads, 34 GB).
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
@@ -133,8 +130,11 @@ Open:
   the full design.
 - Route-2 was built by running route.tcl and finish.tcl on route-1's
   clock-tree database, whose inputs differ from the committed ones only
-  in SDC comments; `make finish` from a clean checkout, which runs every
-  stage, has not been run on the committed flow.
+  in SDC comments, and eco-1 by running the ECO stages of commit d411e20
+  on route-2. Since then pdn.tcl joins the rails and caps the via1
+  landings from the start, and eco.tcl moves no clock driver. `make
+  signoff` from a clean checkout, which runs every stage with these
+  scripts, has not been run.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script
@@ -147,7 +147,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation and the merged-register proof |
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
 | `make finish` | The flow through clock trees, routing, fill and GDS (build/flow/8_final.*) |
-| `make eco` | Timing repair on the routed database, then fill and GDS again (build/flow/9_eco.*) |
+| `make eco` | Repair on the routed database (9_1_eco), then routing, fill and GDS again (build/flow/9_eco.*); `ECO_ROUTE_MODE=changed` routes only the changed nets |
 | `make signoff` | Everything above from a clean checkout, the project's own checks on the final views, and the whole `signoff run` |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |

@@ -199,8 +199,9 @@ worst VSS drop now sits at delaybuf_1_core_clk (299.1, 22.14 um), one
 of the moved drivers, at 19.7 mV. The project's own checks on 9_eco:
 check_floorplan passes, the SLVT share is 6.68% (7,883 of 118,049
 cells), and check_bus_length fails for 7 of 8 buses (worst 4.584,
-factor bank 0; route-2: 6 of 8). The scan flush of 9_eco.v was still
-running when this record was written.
+factor bank 0; route-2: 6 of 8). The scan flush of 9_eco.v passes::
+
+   PASS scan_flush: 0 of 783 shifted bits wrong in 8 chains of 13281 flops
 
 5 Next
 ======

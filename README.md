@@ -57,7 +57,7 @@ signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=9_eco`
 | Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
 | Cells | about 50,000 | 118,049 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-1 |
 | SLVT share | at most 35% of instances | 6.68% | check_slvt, eco-1 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; chains pass the floorplan check on eco-1; scan flush passes on route-2 (0 of 783 bits wrong) | check_floorplan, scan_flush |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-1 the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, scan_flush, eco-1 |
 | Static IR drop | 3% per rail | VDD 1.68%, VSS 2.81%; 81.8 mW in the workload | signoff ir and power, eco-1 |
 | Bank bus length | 1.3 x Manhattan | 7 of 8 buses over, worst 4.58 (factor bank 0) | check_bus_length, eco-1 |
 

@@ -213,3 +213,12 @@ SRAM clock pins out of the slew repair, so a clean build does not
 repeat the fault. The setup miss on the wdata[36] registers and their
 slew of 0.3303 ns were seen by neither stage's own timing.
 
+Eco-2 was started on 9_eco with 14 threads. Legalization kept every
+other cell in place, so 14 clock nets changed. With the guides of all
+other nets cleared, the router's first pass still visited the whole die
+(34 min) and left 1,012 markers, and its second pass took about 4.4
+minutes per tenth of the die. It had not ended when this record was
+written, so eco-2 has no result and no sign-off yet. A first pass that
+leaves a thousand markers for 14 nets suggests that the kept wires
+around the changed nets are counted too; the markers were not read.
+

@@ -99,7 +99,9 @@ Open:
   clock pins that centre lies inside the macros, so bank 2 is clocked
   about 100 ps late. flow/eco_2.tcl puts the drivers back and routes the
   changed nets only, and eco.tcl no longer moves drivers; neither has
-  been judged by sign-off yet.
+  been judged by sign-off yet. Eco-2's first routing pass left 1,012
+  markers for its 14 changed nets, and the run had not ended at this
+  commit (runs/eco_1.rst).
 - Setup misses by 3.3 ps on two endpoints (anchors.factor.word[1] to the
   wdata[36] registers of the factor banks), whose inputs also see
   0.3303 ns of slew at SS (at most 0.32, electrical). The flow's own

@@ -213,12 +213,17 @@ SRAM clock pins out of the slew repair, so a clean build does not
 repeat the fault. The setup miss on the wdata[36] registers and their
 slew of 0.3303 ns were seen by neither stage's own timing.
 
-Eco-2 was started on 9_eco with 14 threads. Legalization kept every
-other cell in place, so 14 clock nets changed. With the guides of all
-other nets cleared, the router's first pass still visited the whole die
-(34 min) and left 1,012 markers, and its second pass took about 4.4
-minutes per tenth of the die. It had not ended when this record was
-written, so eco-2 has no result and no sign-off yet. A first pass that
-leaves a thousand markers for 14 nets suggests that the kept wires
-around the changed nets are counted too; the markers were not read.
+Eco-2 was run on 9_eco with 14 threads. Legalization kept every other
+cell in place, so 14 clock nets changed. With the guides of all other
+nets cleared, the router's first pass still visited the whole die (34
+min) and left 1,012 markers, the second left 769 (35 min), and 2.6
+minutes into the third it stopped::
 
+   [ERROR DRT-1231] Pin symbols.forward.symbols\[2\]\[16\]$_DFFE_PP_/SI does not have access point
+
+That pin's net is not one of the 14, as in the probe above. Routing only
+the changed nets is therefore not usable in this version of the router
+on this design, and eco-2 has no result. The fault of eco-1 is best
+undone by running the corrected eco.tcl and eco_route.tcl (mode full)
+on route-2's 8_final again, about 2 h 40 min; the markers of eco-2's
+passes were not read.

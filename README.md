@@ -99,9 +99,9 @@ Open:
   clock pins that centre lies inside the macros, so bank 2 is clocked
   about 100 ps late. flow/eco_2.tcl puts the drivers back and routes the
   changed nets only, and eco.tcl no longer moves drivers; neither has
-  been judged by sign-off yet. Eco-2's first routing pass left 1,012
-  markers for its 14 changed nets, and the run had not ended at this
-  commit (runs/eco_1.rst).
+  been judged by sign-off yet. Eco-2 left 1,012 and then 769 markers
+  for its 14 changed nets and stopped in its third pass with DRT-1231
+  on an untouched scan input, so it has no result (runs/eco_1.rst).
 - Setup misses by 3.3 ps on two endpoints (anchors.factor.word[1] to the
   wdata[36] registers of the factor banks), whose inputs also see
   0.3303 ns of slew at SS (at most 0.32, electrical). The flow's own
@@ -121,8 +121,9 @@ Open:
   table of the interpolation lanes, which synthesis maps with a
   registered read. equiv and gate simulation pass.
 - Routing only the nets that an ECO changes stopped with DRT-1231 (a
-  pin without an access point) in a probe on route-2, so eco-1 routed
-  the whole design again (2 h 19 min at 14 threads, 34 GB).
+  pin without an access point, on a net that was not changed) in a
+  probe on route-2 and in eco-2, so an ECO routes the whole design
+  again (eco-1: 2 h 19 min at 14 threads, 34 GB).
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.

@@ -9,10 +9,10 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run route-2](doc/img/routed.png)
+![Routed design, run eco-1](doc/img/routed.png)
 
-The picture is the routed and filled database of run route-2
-(build/flow2/8_final), written by `scripts/layout_picture.tcl` at 700
+The picture is the routed and filled database of run eco-1
+(build/flow2/9_eco), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.

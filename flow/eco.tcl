@@ -21,8 +21,10 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 # Margins of this stage, in ps, over the flow's own: sign-off read
 # route-2's port-path hold 10 ps worse than the flow did (FF: -15.0
-# against -5.4), and setup needs a little room for the new routes.
-set eco_setup_margin      5
+# against -5.4), and eco-1's new routes cost 8.4 ps of setup (+5.1 here,
+# -3.3 at sign-off) and up to 3% of slew at SS.
+set eco_setup_margin      15
+set eco_slew_margin       10
 set eco_port_hold_margin  20
 # Clock-pin slew: sign-off allows 60 ps at TT; route-2 read 79.4 ps at
 # SS where TT read 73.7, so pins over 62 ps at SS are mended.
@@ -166,6 +168,77 @@ dict for {name slew} $worst_of {
     $name $master [[$inst getMaster] getName] $slew]
 }
 
+# Port skew at SS: the Gram array's corner of the tree runs about 70 ps
+# ahead of the mean, and eco-1 clocked five chain ends there 62 ps
+# early (at most 50). Every core_clk port register more than 32 ps
+# ahead of the mean gets a delay buffer of the tree's own type ahead of
+# its clock pin, which is about 25 ps later; a second round catches
+# what one buffer leaves.
+set eco_port_early 0.032
+set eco_port_clock_buffer BUFx12_ASAP7_75t_L
+
+proc port_registers {} {
+  set regs {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set end [get_property $path endpoint]
+    if {![get_property $end is_port]} {
+      dict set regs [get_full_name [get_cells -of $end]] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
+                  -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      dict set regs [get_full_name [get_cells -of $start]] 1
+    }
+  }
+  return $regs
+}
+
+set port_regs [port_registers]
+set port_clock_buffers 0
+for {set round 1} {$round <= 2} {incr round} {
+  set latency {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
+    set name [get_full_name [$pin instance]]
+    if {[dict exists $port_regs $name]} {
+      dict set latency $pin [dict get $corners slow]
+    }
+  }
+  set values [dict values $latency]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set early {}
+  dict for {pin value} $latency {
+    if {$value < $mean - $eco_port_early * 1e-9} {
+      lappend early $pin
+    }
+  }
+  puts [format "ECO port skew round %d: %d core_clk port registers, mean %.4f ns, earliest %.4f ns, %d over %.0f ps early" \
+    $round [llength $values] [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
+    [llength $early] [expr {$eco_port_early * 1e3}]]
+  foreach pin $early {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set tree_net [$iterm getNet]
+    incr port_clock_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_port_clock_buffer] \
+                  eco_port_clock_$port_clock_buffers]
+    set leaf [odb::dbNet_create $block eco_port_clock_net_$port_clock_buffers]
+    $leaf setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $leaf
+    [$buffer findITerm A] connect $tree_net
+    [$buffer findITerm Y] connect $leaf
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+}
+puts "ECO port registers delayed: $port_clock_buffers clock buffers"
+
 # ------------------------------------------------------------------
 # Constant inputs and slew (electrical)
 # ------------------------------------------------------------------
@@ -187,7 +260,9 @@ foreach master $tie_masters {
   repair_tie_fanout -separation 1.0 $library/$master/$port
 }
 
-repair_design
+# The slew margin covers the change that the new routes bring
+# (eco-1: 0.3303 ns at SS on the wdata[36] registers, at most 0.32).
+repair_design -slew_margin $eco_slew_margin
 
 # ------------------------------------------------------------------
 # Timing (slack)

@@ -131,6 +131,16 @@ that decided something have a record of their own below the table.
      - -48.6 (sign-off, func, FF)
      - 0 at global route
      - 0 markers after 7 passes (2 h 19 min); deck clean
+   * - eco-3
+     - 754baff, route-2's 8_final, ECO of ee211e8
+     - ECO repair, whole route again, GDS (9_eco); whole sign-off run
+     - 118,142 placed
+     - 16,182 (sign-off)
+     - +6.4 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - -1.9 (sign-off, func, FF)
+     - 0 at global route
+     - 0 markers after 8 passes (2 h 25 min); deck clean
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -138,8 +148,8 @@ synchronizer stage off the end of the cfg_clk segment of chain 0, and its
 slack is the ideal-clock figure that the clock tree stage starts from.
 The slack of route-1 is the flow's own estimate with global-route
 parasitics and propagated clocks, after repair. The slack of route-2 is
-that of `signoff run` on its routed layout (runs/route_2.rst), and so is
-that of eco-1 (runs/eco_1.rst).
+that of `signoff run` on its routed layout (runs/route_2.rst), and so are
+those of eco-1 and eco-3 (runs/eco_1.rst, runs/eco_3.rst).
 
 Every run used GRAM_ELEMENTS = 2, the smallest value that the
 architecture allows. At 2 the design already has about twice the planned
@@ -158,5 +168,6 @@ Records:
 - :doc:`route_1`
 - :doc:`route_2`
 - :doc:`eco_1`
+- :doc:`eco_3`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

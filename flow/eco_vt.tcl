@@ -1,0 +1,173 @@
+# ------------------------------------------------------------------
+# eco_vt.tcl : threshold-flavour swaps on the routed ECO database
+# ------------------------------------------------------------------
+# The R, L and SL flavours of an ASAP7 cell share one footprint and one
+# set of pin shapes, and differ only in the implant layers, so a swap
+# keeps every wire. This stage mends the last small hold and slew
+# misses of the routed design that way, and writes 10_final.
+
+source $::env(PROJECT_ROOT)/flow/open.tcl
+
+open_stage 9_eco
+set ::clock_tree_built 1
+read_constraints func
+set block [ord::get_db_block]
+read_spef $build/9_eco.spef
+report_slack "routed ECO, before the swaps"
+
+# Margins in ps over zero. Sign-off of eco-3 read hold at FF about 1 ps
+# worse than the flow (-1.9 against -0.8) and slew at SS 0.1% higher.
+set vt_hold_margin   4.0
+set vt_setup_guard   60.0
+set vt_slew_fraction 0.97
+
+proc flavour_of {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(R|L|SL)$} $master -> base flavour]} {
+    return [list $base $flavour]
+  }
+  return {}
+}
+
+proc swap_flavour {inst flavour} {
+  lassign [flavour_of [[$inst getMaster] getName]] base old
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  puts [format "VT %-60s %s -> %s" [$inst getName] $old $flavour]
+  return 1
+}
+
+proc output_slack {sta_inst side} {
+  set worst 1e9
+  foreach pin [get_pins -of $sta_inst -filter "direction==output"] {
+    set slack [get_property $pin slack_$side]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# ------------------------------------------------------------------
+# Hold at the fast corner
+# ------------------------------------------------------------------
+# On each short path the launching register or a buffer ahead of the
+# endpoint takes the slowest flavour (R), provided every path through
+# it keeps enough setup slack at the slow corner. The hold buffers on
+# these paths are R already, so it is mostly the register.
+
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max [expr {$vt_hold_margin * 1e-12}]]
+  # Choose every cell before swapping any, since each swap costs a
+  # timing update of the whole design
+  # The paths go stale at the next slack query, so their pins are read
+  # out first
+  set path_pins {}
+  foreach path $paths {
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_property $point pin]
+    }
+    lappend path_pins $pins
+  }
+  set chosen {}
+  foreach pins $path_pins {
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set sta_inst [get_cells -of $pin]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      set parts [flavour_of [[$inst getMaster] getName]]
+      if {$parts eq {} || [lindex $parts 1] eq "R"} {
+        continue
+      }
+      if {[output_slack $sta_inst max] > $vt_setup_guard * 1e-12} {
+        dict set chosen [$inst getName] $inst
+        break
+      }
+    }
+  }
+  set swapped 0
+  foreach inst [dict values $chosen] {
+    incr swapped [swap_flavour $inst R]
+  }
+  incr hold_swaps $swapped
+  puts "VT hold round $round: [llength $path_pins] endpoints under $vt_hold_margin ps, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+# ------------------------------------------------------------------
+# Slew at the slow corner
+# ------------------------------------------------------------------
+# The driver of a pin near the Liberty's max_transition (320 ps at SS)
+# takes the next faster flavour, provided its own paths keep twice the
+# hold margin at the fast corner.
+
+set vt_slew_limit 320.0
+set faster {R L L SL}
+set slew_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew * 1e12 < $vt_slew_fraction * $vt_slew_limit} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of [get_nets -quiet -of $pin] -filter "direction==output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $driver] [list [get_cells -of $driver] [expr {$slew * 1e12}]]
+    }
+  }
+  set chosen {}
+  dict for {name entry} $drivers {
+    lassign $entry sta_inst slew
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set parts [flavour_of [[$inst getMaster] getName]]
+    if {$parts eq {} || ![dict exists $faster [lindex $parts 1]]} {
+      puts [format "VT slew %.1f ps behind %s: no faster flavour" $slew $name]
+      continue
+    }
+    if {[output_slack $sta_inst min] < 2 * $vt_hold_margin * 1e-12} {
+      puts [format "VT slew %.1f ps behind %s: hold too short to swap" $slew $name]
+      continue
+    }
+    dict set chosen [$inst getName] [list $inst [dict get $faster [lindex $parts 1]]]
+  }
+  set swapped 0
+  foreach entry [dict values $chosen] {
+    incr swapped [swap_flavour {*}$entry]
+  }
+  incr slew_swaps $swapped
+  puts "VT slew round $round: [dict size $drivers] drivers over [expr {$vt_slew_fraction * $vt_slew_limit}] ps, $swapped cells swapped"
+  if {$swapped == 0} {
+    break
+  }
+}
+
+puts "VT swaps: $hold_swaps for hold, $slew_swaps for slew"
+report_slack "after the swaps"
+
+# ------------------------------------------------------------------
+# Database and views
+# ------------------------------------------------------------------
+
+write_db [stage_db 10_final]
+set views_stage 10_final
+source $project/flow/views.tcl
+
+define_process_corner -ext_model_index 0 typical
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build/10_final.spef
+read_spef $build/10_final.spef
+report_slack "final"

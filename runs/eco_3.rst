@@ -1,0 +1,232 @@
+..
+   ------------------------------------------------------------------
+   eco_3.rst : ECO on route-2 again, with the corrected repair
+   ------------------------------------------------------------------
+
+=========================================
+Run eco-3: corrected repair of route-2
+=========================================
+
+Eco-3 took route-2's routed and filled database (build/flow2/8_final)
+through the ECO stages of commit ee211e8, as eco-1 did::
+
+   openroad -exit -no_init -threads 8  flow/eco.tcl         # 9_1_eco
+   ECO_ROUTE_MODE=full \
+   openroad -exit -no_init -threads 14 flow/eco_route.tcl   # 9_eco
+
+Eco-2 (runs/eco_1.rst, section 5) had no result, so this run starts
+from route-2 again and replaces eco-1's layout.
+
+1 Changes against eco-1
+=======================
+
+Each change answers an item that eco-1's sign-off left open.
+
+.. list-table:: Open items of eco-1 and what eco-3 does about them
+   :header-rows: 1
+
+   * - Item
+     - Cause read in eco-1
+     - Change in eco.tcl
+   * - slack: hold -48.6 ps at FF on 459 SRAM data inputs
+     - Seven clock drivers were moved to the centre of their loads, two
+       of them into the factor banks' outline.
+     - Clock drivers over the slew limit are upsized in place and never
+       moved, and drivers of SRAM clock pins are left alone (commit
+       efdff83).
+   * - clocks: port skew 61.6 ps at SS, 5 of 853 over
+     - The corner of the tree that clocks the Gram array runs about
+       70 ps ahead of the mean. The scan-chain ends and input registers
+       there are port registers.
+     - Each core_clk port register more than 32 ps ahead of the mean at
+       SS gets a BUFx12 of its own ahead of its clock pin (about 25 ps),
+       in two rounds.
+   * - slack: setup -3.3 ps at SS (wdata[36] of the factor banks)
+     - The new routes cost 8.4 ps against the flow's own estimate (+5.1
+       in the flow, -3.3 at sign-off).
+     - Setup margin 15 ps over the flow's (was 5).
+   * - electrical: 0.3303 ns of slew on 4 pins (at most 0.32)
+     - One AND2x2 drives the wdata[36] register of all four factor banks
+       (40 fF); the flow read it under the limit.
+     - repair_design with a 10% slew margin.
+
+2 Repair (9_1_eco)
+==================
+
+From the stage's log (flow's own timing, 5% OCV, route-2's extracted
+wires; new nets are not estimated)::
+
+   ECO port skew round 1: 851 core_clk port registers, mean 0.4584 ns, earliest 0.3994 ns, 53 over 32 ps early
+   ECO port skew round 2: 851 core_clk port registers, mean 0.4601 ns, earliest 0.4218 ns, 4 over 32 ps early
+   ECO port registers delayed: 57 clock buffers
+   [INFO RSZ-0034] Found 28 slew violations.
+   [INFO RSZ-0038] Inserted 31 buffers in 28 nets.
+   [INFO RSZ-0032] Inserted 976 hold buffers.
+   ECO port hold round 1: 167 register inputs delayed
+   SLACK after the ECO's repair       slow setup WNS  10.1  TNS  0.0  hold WNS 16.4
+   SLACK after the ECO's repair       fast setup WNS 205.6  TNS  0.0  hold WNS 10.0
+   ECO 2595 nets changed
+
+Five clock drivers were upsized in place, and the clock gate of the
+sym_out_data registers moved one buffer up the tree as in eco-1. The
+stage took 14 minutes at 8 threads. The flow's own measure found 851
+core_clk port registers, where sign-off counts 853.
+
+3 Routing (9_eco)
+=================
+
+The whole design was routed again along the guides (ECO_ROUTE_MODE =
+full), as in eco-1. The passes ran much as eco-1's did.
+
+.. list-table:: Detailed-routing passes of eco-3 and eco-1, 14 threads
+   :header-rows: 1
+
+   * - Pass
+     - Markers after
+     - Elapsed
+     - Eco-1 markers
+   * - 0
+     - 29,207
+     - 33 min
+     - 29,225
+   * - 1
+     - 3,347
+     - 48 min
+     - 3,402
+   * - 2
+     - 2,427
+     - 34 min
+     - 2,129
+   * - 3
+     - 58
+     - 19 min
+     - 56
+   * - 4 to 6
+     - 11, 10, 10
+     - 2 min
+     - 8, 8
+   * - 7
+     - 0
+     - 7 min
+     - 0
+
+Detailed routing took 2 h 25 min with a peak of 33.9 GB. The flow's own
+timing after extraction read::
+
+   SLACK after the ECO                slow setup WNS   6.4  TNS  0.0  hold WNS 16.3
+   SLACK after the ECO                fast setup WNS 202.6  TNS  0.0  hold WNS -0.8  TNS -1.4
+
+4 Sign-off
+==========
+
+``signoff run signoff/cholesky_precoder.toml -D flow=build/flow2 -D
+stage=9_eco -j 12 --record --out build/signoff_eco3`` took 56 minutes.
+Its verdict was SIGNOFF OPEN: 25 checks pass, and rtl, slack, clocks
+and electrical stay open, each with a far smaller miss than in eco-1.
+
+.. list-table:: Sign-off of eco-1 and eco-3
+   :header-rows: 1
+
+   * - Item
+     - Eco-1 (9_eco)
+     - Eco-3 (9_eco)
+   * - setup, func, SS
+     - -3.3 ps, 2 endpoints
+     - +6.4 ps, passes
+   * - hold, func, FF
+     - -48.6 ps, 459 endpoints
+     - -1.9 ps, 3 endpoints (scan inputs in the Gram array)
+   * - hold, func, TT and SS
+     - -32.7 ps and -3.3 ps
+     - +11.9 ps and +13.2 ps, pass
+   * - port skew, core_clk, SS
+     - 61.6 ps, 5 of 853 over (early)
+     - 54.4 ps, 1 of 853 over (late)
+   * - clock-pin slew, TT
+     - 47.4 ps, passes
+     - 76.0 ps, 2 pins over
+   * - slew, SS
+     - 0.3303 ns, 4 pins over
+     - 0.3204 ns, 1 pin over
+   * - IR drop, VDD and VSS
+     - 1.68%, 2.81%
+     - 1.67%, 1.63%
+   * - DRC
+     - 0 markers in 139 of 693 windows
+     - passes, 258 rules run
+   * - power, workload
+     - 81.8 mW
+     - 81.8 mW
+
+The hold misses at FF run from element 1 of the Gram array into scan
+inputs of element 0, whose registers are clocked 67 ps after element
+1's at FF (behind clkbuf_leaf_26_core_clk, which eco.tcl upsized in
+place); three hold buffers of R flavour on the path leave 1.9 ps short. The late
+port register (anchors.factor.entry[27].below_diagonal.value[21], 54.4
+ps after the mean) was not late in eco-1. The two clock pins over 60 ps
+at TT sit behind clkbuf_2_3_0__095187_, which eco.tcl upsized from
+BUFx8 to BUFx12 in place. In eco-1 the same driver, also moved to the
+centre of its loads, gave 47.4 ps, so the slew there comes from the
+wire, not from the drive. The slew miss at SS is one input
+(_110887_/A2) behind an INVx1 that drives the read data of channel bank
+2 across the die.
+
+The project's own checks on eco-3's 9_eco: check_floorplan passes
+(outline, keep-outs, pin edges, macro orientation, layers, eight chains
+of 1,654 to 1,661 flops), the SLVT share is 6.69% (7,899 of 118,142
+cells), and check_bus_length fails for 6 of 8 buses (worst 4.593,
+factor bank 0).
+
+.. list-table:: Bank read buses of eco-3 (check_bus_length, limit 1.3)
+   :header-rows: 1
+
+   * - Bank
+     - Worst ratio
+     - Mean ratio
+   * - channel bank 0
+     - 2.280
+     - 1.198
+   * - channel bank 1
+     - 1.382
+     - 1.053
+   * - channel bank 2
+     - 1.251
+     - 1.110
+   * - channel bank 3
+     - 1.206
+     - 1.018
+   * - factor bank 0
+     - 4.593
+     - 2.299
+   * - factor bank 1
+     - 3.636
+     - 1.415
+   * - factor bank 2
+     - 2.358
+     - 1.425
+   * - factor bank 3
+     - 1.804
+     - 1.134
+
+5 Unchecked and open
+====================
+
+Four items stay open on eco-3, each with a small miss, and each is
+listed in signoff/pending. Their causes and next steps:
+
+- Hold at FF (-1.9 ps, 3 scan inputs): a later cell flavour on the
+  launching register adds delay without changing any wire.
+  flow/eco_vt.tcl does that, and the slew swap below, on 9_eco and
+  writes 10_final. It has not been judged by sign-off in this run.
+- Slew at SS (0.3204 ns on one input): the INVx1 driver takes the next
+  faster flavour in flow/eco_vt.tcl.
+- Clock-pin slew at TT (76.0 ps on two pins): the driver needs to stand
+  near its loads, as in eco-1, which moved it and read 47.4 ps. Eco-1's
+  fault came only from the drivers of SRAM clock pins, so eco.tcl can
+  move the others again. This needs a new route.
+- Port skew at SS (one register 54.4 ps late): not late in eco-1; the
+  register's leaf was not read in this run.
+
+The rtl item is unchanged from eco-1, and check_bus_length still fails.
+The scan flush of eco-3's 9_eco.v had not finished when this record
+was written.

@@ -9,9 +9,9 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run eco-1](doc/img/routed.png)
+![Routed design, run eco-3](doc/img/routed.png)
 
-The picture is the routed and filled database of run eco-1
+The picture is the routed and filled database of run eco-3
 (build/flow2/9_eco), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
@@ -21,45 +21,45 @@ quarter is the notch.
 coverage, mutants and gate simulation. The whole design is routed with
 no detailed-routing marker, filled and written to GDS, and the whole
 `signoff run` has run on that layout. The latest judged layout is that
-of run eco-1 (build/flow2/9_eco): the ECO stages repaired route-2 and
-routed the whole design again. On it ir and drc pass; rtl, slack,
-clocks and electrical stay open and are listed below and in
-`signoff/pending`. The verdict was SIGNOFF FAIL, also because the
-pending rows of ir and drc had nothing left to fail; those rows are
-removed here.
+of run eco-3 (build/flow2/9_eco): the corrected ECO stages repaired
+route-2 and routed the whole design again. Its verdict was SIGNOFF OPEN
+with 25 checks passing; rtl, slack (hold -1.9 ps on 3 endpoints at FF),
+clocks (one port register 4.4 ps over, two clock pins over the slew
+limit at TT) and electrical (one pin 0.4 ps over the slew limit) stay
+open and are listed below and in `signoff/pending`.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
 Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4ae046c and from the whole
-run below. Layout figures come from run eco-1 (runs/eco_1.rst): route-2's
+run below. Layout figures come from run eco-3 (runs/eco_3.rst): route-2's
 routed database (runs/route_2.rst) taken through flow/eco.tcl and
-flow/eco_route.tcl of commit d411e20, judged by `signoff run
+flow/eco_route.tcl of commit ee211e8, judged by `signoff run
 signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=9_eco`
 (whole run). The RTL is the frozen RTL of commit 754baff throughout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -3.3 ps, TNS -4.6 ps (2 of 27,489 endpoints) | signoff slack, eco-1 |
-| Hold | met at SS and FF | WNS -48.6 ps at FF, -3.3 ps at SS (459 and 1 endpoints, SRAM data inputs of the factor banks, see below) | signoff slack, eco-1 |
-| Shift mode | setup and hold met at 100 MHz | setup met; hold as func (the same SRAM inputs) | signoff slack, eco-1 |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +6.4 ps | signoff slack, eco-3 |
+| Hold | met at SS and FF | WNS -1.9 ps at FF (3 of 27,481 endpoints, scan inputs in the Gram array); +11.9 ps at TT, +13.2 ps at SS | signoff slack, eco-3 |
+| Shift mode | setup and hold met at 100 MHz | setup met; hold as func (the same 3 scan inputs) | signoff slack, eco-3 |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-1 |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-3 |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
-| Crossings | every crossing by a listed scheme | passes | crossings, eco-1 |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 61.6 ps at SS (5 of 853 over), 45.2 ps at TT; slew 47.4 ps | signoff clocks, eco-1 |
-| Routing | no marker; signals on M1 to M7 | 0 markers after 7 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-1 |
-| DRC | no judged marker | 0 in the 139 of 693 windows that the deck ran on (route-2: 162 V1.S.3) | signoff drc, eco-1 |
+| Crossings | every crossing by a listed scheme | passes | crossings, eco-3 |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 54.4 ps at SS (1 of 853 over, late); clock-pin slew 76.0 ps at TT (2 of 13,286 pins over) | signoff clocks, eco-3 |
+| Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-3 |
+| DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-3 |
 | Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
 | Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
-| Cells | about 50,000 | 118,049 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-1 |
-| SLVT share | at most 35% of instances | 6.68% | check_slvt, eco-1 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-1 the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, scan_flush, eco-1 |
-| Static IR drop | 3% per rail | VDD 1.68%, VSS 2.81%; 81.8 mW in the workload | signoff ir and power, eco-1 |
-| Bank bus length | 1.3 x Manhattan | 7 of 8 buses over, worst 4.58 (factor bank 0) | check_bus_length, eco-1 |
+| Cells | about 50,000 | 118,142 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-3 |
+| SLVT share | at most 35% of instances | 6.69% | check_slvt, eco-3 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-3 the chains pass the floorplan check; the scan flush passed on eco-1 (0 of 783 bits wrong) | check_floorplan, eco-3; scan_flush, eco-1 |
+| Static IR drop | 3% per rail | VDD 1.67%, VSS 1.63%; 81.8 mW in the workload | signoff ir and power, eco-3 |
+| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-3 |
 
 ## What is closed and what is open
 
@@ -77,7 +77,7 @@ Closed:
   trees, timing repair at both corners and in both modes, global and
   detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, and
   the ECO stages on the routed database.
-- Sign-off checks that pass on the routed layout of eco-1: lock, design,
+- Sign-off checks that pass on the routed layout of eco-3: lock, design,
   bench, coverage, mutants, gatesim, equiv, structure, crossings, size,
   placement, macros, grid, routing, lvs, corners, parasitics, sdc,
   constrained, exceptions, power, goals, and ir and drc (runs/signoff.csv).
@@ -90,28 +90,31 @@ Closed:
   via1 landings are now extended on M2 (flow/rail_vias.tcl).
 - The tie cell that drove 91 constant inputs: each load has its own tie
   cell after the ECO.
+- Setup at SS (+6.4 ps) and hold at TT and SS, after eco-1's hold fault
+  (clock drivers moved into the factor banks' outline) was undone by
+  running the corrected eco.tcl on route-2 again.
 
 Open:
 
-- Hold on the SRAM data inputs of the factor banks misses by up to
-  48.6 ps at FF (459 endpoints). The ECO moved seven clock drivers to the
-  centre of their loads' outlines; for the driver of the factor banks'
-  clock pins that centre lies inside the macros, so bank 2 is clocked
-  about 100 ps late. flow/eco_2.tcl puts the drivers back and routes the
-  changed nets only, and eco.tcl no longer moves drivers; neither has
-  been judged by sign-off yet. Eco-2 left 1,012 and then 769 markers
-  for its 14 changed nets and stopped in its third pass with DRT-1231
-  on an untouched scan input, so it has no result (runs/eco_1.rst).
-- Setup misses by 3.3 ps on two endpoints (anchors.factor.word[1] to the
-  wdata[36] registers of the factor banks), whose inputs also see
-  0.3303 ns of slew at SS (at most 0.32, electrical). The flow's own
-  timing did not see either.
-- Port skew at SS is 61.6 ps (at most 50) on five early registers of the
-  Gram array. The tree balances the 176 gated branches against the
-  ungated one with chains of delay buffers in steps of about 25 ps; a
-  hand-built tree is the next step.
-- The read buses of seven of the eight banks exceed 1.3 times their
-  Manhattan distance (worst 4.58, factor bank 0): the data leaves the
+- Hold at FF misses by 1.9 ps on three scan inputs of Gram element 0
+  that element 1's registers feed (eco-3). Element 0 is clocked 67 ps
+  after element 1 at FF, and the three R-flavour hold buffers on each
+  path fall just short.
+- Port skew at SS is 54.4 ps (at most 50) on one late register,
+  anchors.factor.entry[27].below_diagonal.value[21]; the 57 early port
+  registers that eco.tcl delayed now pass. Clock-pin slew at TT is
+  76.0 ps (at most 60) on two pins behind clkbuf_2_3_0__095187_. Eco.tcl
+  upsizes such drivers in place; eco-1, which also moved this one to
+  its loads, read 47.4 ps there, so moving the drivers that feed no
+  SRAM is the next step.
+- One input (_110887_/A2) sees 0.3204 ns of slew at SS (at most 0.32),
+  behind an INVx1 that carries read data of channel bank 2.
+- flow/eco_vt.tcl swaps the threshold flavour of cells in place (same
+  footprint and pins, so no wire changes) for the last hold and slew
+  misses, and writes 10_final. It is not in the Makefile and has not been
+  judged by sign-off.
+- The read buses of six of the eight banks exceed 1.3 times their
+  Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses
   first or with a layer assignment is not yet tried.
 - The rtl check finds 384 of 13,487 registers whose next state differs
@@ -123,21 +126,22 @@ Open:
 - Routing only the nets that an ECO changes stopped with DRT-1231 (a
   pin without an access point, on a net that was not changed) in a
   probe on route-2 and in eco-2, so an ECO routes the whole design
-  again (eco-1: 2 h 19 min at 14 threads, 34 GB).
+  again (eco-3: 2 h 25 min at 14 threads, 34 GB).
+- The scan flush of eco-3's netlist had not finished at this commit; on
+  eco-1's netlist it passed.
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- CI took 2,835 s on its last landing, over its 20-minute aim, because it places
-  the full design.
+- CI took 3,288 s on its last landing, over its 20-minute aim, because it
+  places the full design.
 - Route-2 was built by running route.tcl and finish.tcl on route-1's
   clock-tree database, whose inputs differ from the committed ones only
-  in SDC comments, and eco-1 by running the ECO stages of commit d411e20
+  in SDC comments, and eco-3 by running the ECO stages of commit ee211e8
   on route-2. Since then pdn.tcl joins the rails and caps the via1
-  landings from the start, and eco.tcl moves no clock driver. `make
-  signoff` from a clean checkout, which runs every stage with these
-  scripts, has not been run.
+  landings from the start. `make signoff` from a clean checkout, which
+  runs every stage with these scripts, has not been run.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script

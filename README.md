@@ -57,7 +57,7 @@ signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=9_eco`
 | Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
 | Cells | about 50,000 | 118,142 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-3 |
 | SLVT share | at most 35% of instances | 6.69% | check_slvt, eco-3 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-3 the chains pass the floorplan check; the scan flush passed on eco-1 (0 of 783 bits wrong) | check_floorplan, eco-3; scan_flush, eco-1 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-3 the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, scan_flush, eco-3 |
 | Static IR drop | 3% per rail | VDD 1.67%, VSS 1.63%; 81.8 mW in the workload | signoff ir and power, eco-3 |
 | Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-3 |
 
@@ -127,8 +127,6 @@ Open:
   pin without an access point, on a net that was not changed) in a
   probe on route-2 and in eco-2, so an ECO routes the whole design
   again (eco-3: 2 h 25 min at 14 threads, 34 GB).
-- The scan flush of eco-3's netlist had not finished at this commit; on
-  eco-1's netlist it passed.
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.

@@ -43,6 +43,7 @@ ROUTE_INPUTS     := $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAIN
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+VT_INPUTS        := $(BUILD)/9_eco.odb flow/eco_vt.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
 # stamp(inputs, settings): hash of the files' content and of the settings
 define stamp
@@ -148,11 +149,17 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
 	rm -f $@
 	$(call stage,9_eco,flow/eco_route.tcl)
 
+$(BUILD)/10_final.hash: $(BUILD)/9_eco.odb FORCE
+	$(call stamp,$(VT_INPUTS))
+$(BUILD)/10_final.odb: $(BUILD)/10_final.hash
+	rm -f $@
+	$(call stage,10_final,flow/eco_vt.tcl)
+
 # ------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route finish eco check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan place cts route finish eco final check-floorplan ci-flow clean-flow
 
 synth:     $(BUILD)/1_synth.v
 floorplan: $(BUILD)/3_pdn.odb
@@ -161,6 +168,7 @@ cts:       $(BUILD)/6_cts.odb
 route:     $(BUILD)/7_route.odb
 finish:    $(BUILD)/8_final.odb
 eco:       $(BUILD)/9_eco.odb
+final:     $(BUILD)/10_final.odb
 
 check-floorplan: $(BUILD)/5_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -218,12 +226,12 @@ test-early: $(BUILD)/5_place.odb
 # ------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------
-# Rebuilds the layout to GDS through the ECO stage, runs the project's
+# Rebuilds the layout to GDS through the ECO stages, runs the project's
 # own checks on those views, then the whole sign-off run. Every check
 # runs even when an earlier one fails, and the target fails if any of
 # them did.
 
-FINAL := $(BUILD)/9_eco
+FINAL := $(BUILD)/10_final
 
 .PHONY: signoff own-checks feed-points
 
@@ -244,5 +252,5 @@ own-checks: $(FINAL).odb
 signoff: $(FINAL).odb
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=9_eco --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=10_final --out build/signoff || status=1; \
 	exit $$status

@@ -12,12 +12,16 @@ open_stage 9_eco
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
+
+# The swaps change no wire, so the parasitics of 9_eco serve throughout.
+# Extraction here would also rewrite the wires in order form, which
+# drops the router's patch rectangles from the database.
 read_spef $build/9_eco.spef
 report_slack "routed ECO, before the swaps"
 
-# Margins in ps over zero. Sign-off of eco-3 read hold at FF about 1 ps
-# worse than the flow (-1.9 against -0.8) and slew at SS 0.1% higher.
-set vt_hold_margin   4.0
+# Margins in ps over zero (the libraries' time unit, which get_property
+# and find_timing_paths use)
+set vt_hold_margin   5.0
 set vt_setup_guard   60.0
 set vt_slew_fraction 0.97
 
@@ -61,11 +65,10 @@ proc output_slack {sta_inst side} {
 set hold_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
-               -endpoint_path_count 1 -slack_max [expr {$vt_hold_margin * 1e-12}]]
-  # Choose every cell before swapping any, since each swap costs a
-  # timing update of the whole design
-  # The paths go stale at the next slack query, so their pins are read
-  # out first
+               -endpoint_path_count 1 -slack_max $vt_hold_margin]
+  # Every cell is chosen before any swap, since each swap costs a timing
+  # update of the whole design. The paths go stale at the next slack
+  # query, so their pins are read out first.
   set path_pins {}
   foreach path $paths {
     set pins {}
@@ -90,7 +93,7 @@ for {set round 1} {$round <= 3} {incr round} {
       if {$parts eq {} || [lindex $parts 1] eq "R"} {
         continue
       }
-      if {[output_slack $sta_inst max] > $vt_setup_guard * 1e-12} {
+      if {[output_slack $sta_inst max] > $vt_setup_guard} {
         dict set chosen [$inst getName] $inst
         break
       }
@@ -121,12 +124,12 @@ for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew * 1e12 < $vt_slew_fraction * $vt_slew_limit} {
+    if {$slew < $vt_slew_fraction * $vt_slew_limit} {
       continue
     }
     set driver [lindex [get_pins -quiet -of [get_nets -quiet -of $pin] -filter "direction==output"] 0]
     if {$driver ne ""} {
-      dict set drivers [get_full_name $driver] [list [get_cells -of $driver] [expr {$slew * 1e12}]]
+      dict set drivers [get_full_name $driver] [list [get_cells -of $driver] $slew]
     }
   }
   set chosen {}
@@ -138,7 +141,7 @@ for {set round 1} {$round <= 3} {incr round} {
       puts [format "VT slew %.1f ps behind %s: no faster flavour" $slew $name]
       continue
     }
-    if {[output_slack $sta_inst min] < 2 * $vt_hold_margin * 1e-12} {
+    if {[output_slack $sta_inst min] < 2 * $vt_hold_margin} {
       puts [format "VT slew %.1f ps behind %s: hold too short to swap" $slew $name]
       continue
     }
@@ -155,8 +158,10 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# No slack is reported here. After the swaps this session's timing read
+# setup about 1 ns short at both corners, where the written database,
+# loaded afresh with the same parasitics, reads +6.4 ps at SS (eco-3).
 puts "VT swaps: $hold_swaps for hold, $slew_swaps for slew"
-report_slack "after the swaps"
 
 # ------------------------------------------------------------------
 # Database and views
@@ -166,8 +171,4 @@ write_db [stage_db 10_final]
 set views_stage 10_final
 source $project/flow/views.tcl
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/10_final.spef
-read_spef $build/10_final.spef
-report_slack "final"
+file copy -force $build/9_eco.spef $build/10_final.spef

@@ -15,7 +15,9 @@ through the ECO stages of commit ee211e8, as eco-1 did::
    openroad -exit -no_init -threads 14 flow/eco_route.tcl   # 9_eco
 
 Eco-2 (runs/eco_1.rst, section 5) had no result, so this run starts
-from route-2 again and replaces eco-1's layout.
+from route-2 again and replaces eco-1's layout. A third stage,
+flow/eco_vt.tcl, then swaps cell flavours on the routed 9_eco and
+writes 10_final (section 5).
 
 1 Changes against eco-1
 =======================
@@ -208,26 +210,101 @@ factor bank 0).
      - 1.804
      - 1.134
 
-5 Unchecked and open
+5 Flavour swaps (10_final)
+=========================
+
+The R, L and SL flavours of an ASAP7 cell share one footprint and the
+same pin shapes, and differ only in their implant layers, so a swap
+between them changes no wire. flow/eco_vt.tcl uses that for the last
+hold and slew misses of 9_eco, and writes 10_final::
+
+   openroad -exit -no_init -threads 4 flow/eco_vt.tcl      # 10_final
+
+It times the routed database with 9_eco's parasitics. For each hold
+endpoint under 5 ps at FF it gives the launching register (or a buffer
+on the path) the R flavour, provided the cell keeps 60 ps of setup
+slack at SS. For each input over 97% of the 320 ps slew limit at SS it
+gives the driver the next faster flavour, provided the driver keeps 10
+ps of hold slack. From the stage's log::
+
+   VT hold round 1: 18 endpoints under 5.0 ps, 18 cells swapped
+   VT hold round 2: 0 endpoints under 5.0 ps, 0 cells swapped
+   VT slew round 1: 2 drivers over 310.4 ps, 2 cells swapped
+   VT swaps: 18 for hold, 2 for slew
+
+Seventeen Gram-array registers and anchors.factor.wr_addr[5] went from
+L to R, and the inverters _110885_ (the slew miss of eco-3) and _121062_
+from R to L. Loaded afresh, the written database reads setup +6.4 ps at
+SS and hold +5.2 ps at FF in the flow's timing (hold was -0.8 ps). In
+the session that made the swaps, the timer's incremental update read
+setup about 1 ns short at both corners; that figure was not trusted and
+the stage no longer prints it.
+
+Two faults were met on the way and fixed before the judged run. The
+first runs gave get_property and find_timing_paths margins in seconds,
+where they take the libraries' unit (ps), and swapped 109,362 cells in
+a slew round before they were stopped; nothing was written. A later
+run extracted parasitics before writing the database, which rewrote
+every wire in order form and dropped the router's patch rectangles (the
+DEF's NETS section fell from 2.47 to 0.59 million lines); that database
+was deleted. The judged 10_final was made by applying the 20 swaps of
+the stage's log to 9_eco in a scratch script. The committed stage, run
+afterwards on its own, wrote a netlist and a DEF identical to it.
+
+``signoff run signoff/cholesky_precoder.toml -D flow=build/flow2 -D
+stage=10_final -j 12 --record --out build/signoff_final`` judged the
+result in 51 minutes. Setup, hold and slew now pass at every corner and
+in both modes. The verdict was SIGNOFF FAIL with 25 checks passing,
+because slack and electrical failed only on their pending rows, which
+had nothing left to fail; those rows are removed. rtl and clocks stay
+open with the figures of 9_eco.
+
+.. list-table:: Sign-off of 9_eco and 10_final
+   :header-rows: 1
+
+   * - Item
+     - 9_eco
+     - 10_final
+   * - setup, func, SS
+     - +6.4 ps
+     - +6.4 ps
+   * - hold, func, FF
+     - -1.9 ps, 3 endpoints
+     - +2.9 ps (chan_data[85] to anchors.ingest.upper_half[37])
+   * - hold, func, TT and SS
+     - +11.9 ps, +13.2 ps
+     - +11.9 ps, +13.2 ps
+   * - slew, SS
+     - 0.3204 ns, 1 pin over
+     - 0.3029 ns worst, passes
+   * - port skew, core_clk, SS
+     - 54.4 ps, 1 of 853 over
+     - 54.4 ps, 1 of 853 over
+   * - clock-pin slew, TT
+     - 76.0 ps, 2 pins over
+     - 76.0 ps, 2 pins over
+   * - IR drop, VDD and VSS
+     - 1.67%, 1.63%
+     - 1.67%, 1.63%
+
+check_floorplan and check_slvt pass on 10_final (6.69% SLVT, unchanged,
+since no cell went to or from SL), and check_bus_length fails as on
+9_eco (6 of 8, worst 4.593). The worst hold path at FF is in
+runs/excerpts/final_hold_func_FF.txt.
+
+6 Unchecked and open
 ====================
 
-Four items stay open on eco-3, each with a small miss, and each is
-listed in signoff/pending. Their causes and next steps:
+rtl and clocks stay open and are listed in signoff/pending:
 
-- Hold at FF (-1.9 ps, 3 scan inputs): a later cell flavour on the
-  launching register adds delay without changing any wire.
-  flow/eco_vt.tcl does that, and the slew swap below, on 9_eco and
-  writes 10_final. It has not been judged by sign-off in this run.
-- Slew at SS (0.3204 ns on one input): the INVx1 driver takes the next
-  faster flavour in flow/eco_vt.tcl.
-- Clock-pin slew at TT (76.0 ps on two pins): the driver needs to stand
-  near its loads, as in eco-1, which moved it and read 47.4 ps. Eco-1's
-  fault came only from the drivers of SRAM clock pins, so eco.tcl can
-  move the others again. This needs a new route.
-- Port skew at SS (one register 54.4 ps late): not late in eco-1; the
-  register's leaf was not read in this run.
+- Clock-pin slew at TT (76.0 ps on two pins): the driver
+  clkbuf_2_3_0__095187_ needs to stand near its loads, as in eco-1,
+  which moved it and read 47.4 ps there. Eco-1's fault came only from
+  the drivers of SRAM clock pins, so eco.tcl can move the others again.
+  This needs a new route.
+- Port skew at SS (one register 54.4 ps late): it was not late in
+  eco-1; its leaf was not read in this run.
+- rtl: unchanged from eco-1 (384 registers).
 
-The rtl item is unchanged from eco-1, and check_bus_length still fails.
-The scan flush of eco-3's 9_eco.v passes::
-
-   PASS scan_flush: 0 of 783 shifted bits wrong in 8 chains of 13281 flops
+check_bus_length still fails. The scan flush ran on 9_eco's netlist,
+which differs from 10_final's only in the 20 cell flavours.

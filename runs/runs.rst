@@ -141,6 +141,16 @@ that decided something have a record of their own below the table.
      - -1.9 (sign-off, func, FF)
      - 0 at global route
      - 0 markers after 8 passes (2 h 25 min); deck clean
+   * - eco-3, 10_final
+     - 754baff, eco-3's 9_eco, flavour swaps of eco_vt.tcl
+     - 20 cell flavours swapped, no wire changed, GDS (10_final); whole sign-off run
+     - 118,142 placed
+     - not read
+     - +6.4 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - +2.9 (sign-off, func, FF)
+     - as 9_eco
+     - as 9_eco; deck clean
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first

@@ -5,10 +5,10 @@ cholesky_precoder,core_area_um2,65785
 cholesky_precoder,die_area_um2,66928.7
 cholesky_precoder,excepted_endpoints,292
 cholesky_precoder,exceptions,15
-cholesky_precoder,hold_slack_ns,-0.001862
+cholesky_precoder,hold_slack_ns,0.002911
 cholesky_precoder,max_delays_ns,15.5
 cholesky_precoder,period_ns,1
-cholesky_precoder,power_mw,81.835
+cholesky_precoder,power_mw,81.8348
 cholesky_precoder,setup_slack_ns,0.006353
 cholesky_precoder,synth_cells,103223
 cholesky_precoder,timed_endpoints,55194

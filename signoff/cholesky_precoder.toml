@@ -4,12 +4,12 @@
 include = ["signoff/cholesky_precoder.limits.toml", "signoff/cholesky_precoder.feed.toml"]
 design  = "design.json"
 
-# The layout judged: the database and GDS after the ECO stage of the
-# build folder. Another folder or stage is chosen while working, for
+# The layout judged: the database and GDS after the last ECO stage of
+# the build folder. Another folder or stage is chosen while working, for
 # example with -D flow=build/flow2 -D stage=8_final.
 [vars]
 flow  = "build/flow"
-stage = "9_eco"
+stage = "10_final"
 
 [files]
 synth = "$flow/1_synth.v"

@@ -12,7 +12,7 @@ the precoded layer symbols. The block holds eight SRAM macros (four
 ![Routed design, run eco-3](doc/img/routed.png)
 
 The picture is the routed and filled database of run eco-3
-(build/flow2/9_eco), written by `scripts/layout_picture.tcl` at 700
+(build/flow2/9_eco; 10_final differs only in cell flavours), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
@@ -21,12 +21,15 @@ quarter is the notch.
 coverage, mutants and gate simulation. The whole design is routed with
 no detailed-routing marker, filled and written to GDS, and the whole
 `signoff run` has run on that layout. The latest judged layout is that
-of run eco-3 (build/flow2/9_eco): the corrected ECO stages repaired
-route-2 and routed the whole design again. Its verdict was SIGNOFF OPEN
-with 25 checks passing; rtl, slack (hold -1.9 ps on 3 endpoints at FF),
-clocks (one port register 4.4 ps over, two clock pins over the slew
-limit at TT) and electrical (one pin 0.4 ps over the slew limit) stay
-open and are listed below and in `signoff/pending`.
+of run eco-3 (build/flow2/10_final): the corrected ECO stages repaired
+route-2 and routed the whole design again (9_eco), and 20 threshold-flavour
+swaps, which change no wire, mended its last hold and slew misses
+(10_final). Setup, hold, slew, IR drop, DRC and routing pass. rtl and
+clocks (one port register 4.4 ps over the port-skew limit, two clock
+pins over the slew limit at TT) stay open and are listed below and in
+`signoff/pending`. The verdict on 10_final was SIGNOFF FAIL, because
+the pending rows of slack and electrical had nothing left to fail;
+those rows are removed here.
 
 ## Targets and results
 
@@ -35,31 +38,34 @@ Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4ae046c and from the whole
 run below. Layout figures come from run eco-3 (runs/eco_3.rst): route-2's
 routed database (runs/route_2.rst) taken through flow/eco.tcl and
-flow/eco_route.tcl of commit ee211e8, judged by `signoff run
-signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=9_eco`
-(whole run). The RTL is the frozen RTL of commit 754baff throughout.
+flow/eco_route.tcl of commit ee211e8 (9_eco), then through
+flow/eco_vt.tcl (10_final), judged by `signoff run
+signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=10_final`
+(whole run). Where a row names 9_eco, the figure comes from the
+sign-off run of that stage. The RTL is the frozen RTL of commit 754baff throughout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +6.4 ps | signoff slack, eco-3 |
-| Hold | met at SS and FF | WNS -1.9 ps at FF (3 of 27,481 endpoints, scan inputs in the Gram array); +11.9 ps at TT, +13.2 ps at SS | signoff slack, eco-3 |
-| Shift mode | setup and hold met at 100 MHz | setup met; hold as func (the same 3 scan inputs) | signoff slack, eco-3 |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +6.4 ps | signoff slack, eco-3 10_final |
+| Hold | met at SS and FF | WNS +2.9 ps at FF, +11.9 ps at TT, +13.2 ps at SS (9_eco: -1.9 ps at FF on 3 endpoints) | signoff slack, eco-3 10_final |
+| Shift mode | setup and hold met at 100 MHz | setup met (+73.4 ps at SS); hold +2.9 ps at FF | signoff slack, eco-3 10_final |
+| Slew | 320 ps at SS (Liberty limit) | worst 302.9 ps (9_eco: 320.4 ps on one pin) | signoff electrical, eco-3 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-3 |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-3 10_final |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
-| Crossings | every crossing by a listed scheme | passes | crossings, eco-3 |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 54.4 ps at SS (1 of 853 over, late); clock-pin slew 76.0 ps at TT (2 of 13,286 pins over) | signoff clocks, eco-3 |
-| Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-3 |
-| DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-3 |
+| Crossings | every crossing by a listed scheme | passes | crossings, eco-3 10_final |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 54.4 ps at SS (1 of 853 over, late); clock-pin slew 76.0 ps at TT (2 of 13,286 pins over) | signoff clocks, eco-3 10_final |
+| Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-3 10_final |
+| DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-3 10_final |
 | Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
 | Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
-| Cells | about 50,000 | 118,142 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-3 |
-| SLVT share | at most 35% of instances | 6.69% | check_slvt, eco-3 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on eco-3 the chains pass the floorplan check and the scan flush (0 of 783 bits wrong) | check_floorplan, scan_flush, eco-3 |
-| Static IR drop | 3% per rail | VDD 1.67%, VSS 1.63%; 81.8 mW in the workload | signoff ir and power, eco-3 |
-| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-3 |
+| Cells | about 50,000 | 118,142 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-3 10_final |
+| SLVT share | at most 35% of instances | 6.69% | check_slvt, eco-3 10_final |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on 10_final the chains pass the floorplan check; the scan flush of 9_eco's netlist passes (0 of 783 bits wrong) | check_floorplan, eco-3 10_final; scan_flush, eco-3 9_eco |
+| Static IR drop | 3% per rail | VDD 1.67%, VSS 1.63%; 81.8 mW in the workload | signoff ir and power, eco-3 10_final |
+| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-3 10_final |
 
 ## What is closed and what is open
 
@@ -77,10 +83,11 @@ Closed:
   trees, timing repair at both corners and in both modes, global and
   detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, and
   the ECO stages on the routed database.
-- Sign-off checks that pass on the routed layout of eco-3: lock, design,
-  bench, coverage, mutants, gatesim, equiv, structure, crossings, size,
-  placement, macros, grid, routing, lvs, corners, parasitics, sdc,
-  constrained, exceptions, power, goals, and ir and drc (runs/signoff.csv).
+- Sign-off checks that pass on the routed layout of eco-3 (10_final):
+  slack, electrical, lock, design, bench, coverage, mutants, gatesim,
+  equiv, structure, crossings, size, placement, macros, grid, routing,
+  lvs, corners, parasitics, sdc, constrained, exceptions, power, goals,
+  ir and drc (runs/signoff.csv).
   The kit has no antenna rules, so antenna does not apply.
 - Static IR drop: pdngen left the VSS rail between the last strap end
   and the factor banks' halo joined only beyond the banks' span (6.56%
@@ -90,16 +97,15 @@ Closed:
   via1 landings are now extended on M2 (flow/rail_vias.tcl).
 - The tie cell that drove 91 constant inputs: each load has its own tie
   cell after the ECO.
-- Setup at SS (+6.4 ps) and hold at TT and SS, after eco-1's hold fault
-  (clock drivers moved into the factor banks' outline) was undone by
-  running the corrected eco.tcl on route-2 again.
+- Setup at SS (+6.4 ps) and hold at every corner (+2.9 ps at FF), after
+  eco-1's hold fault (clock drivers moved into the factor banks'
+  outline) was undone by running the corrected eco.tcl on route-2 again,
+  and the last three hold misses at FF were mended by flavour swaps.
+- Slew at SS: the last pin over the limit was mended by a flavour swap
+  of its driver (302.9 ps worst).
 
 Open:
 
-- Hold at FF misses by 1.9 ps on three scan inputs of Gram element 0
-  that element 1's registers feed (eco-3). Element 0 is clocked 67 ps
-  after element 1 at FF, and the three R-flavour hold buffers on each
-  path fall just short.
 - Port skew at SS is 54.4 ps (at most 50) on one late register,
   anchors.factor.entry[27].below_diagonal.value[21]; the 57 early port
   registers that eco.tcl delayed now pass. Clock-pin slew at TT is
@@ -107,12 +113,16 @@ Open:
   upsizes such drivers in place; eco-1, which also moved this one to
   its loads, read 47.4 ps there, so moving the drivers that feed no
   SRAM is the next step.
-- One input (_110887_/A2) sees 0.3204 ns of slew at SS (at most 0.32),
-  behind an INVx1 that carries read data of channel bank 2.
-- flow/eco_vt.tcl swaps the threshold flavour of cells in place (same
-  footprint and pins, so no wire changes) for the last hold and slew
-  misses, and writes 10_final. It is not in the Makefile and has not been
-  judged by sign-off.
+- The session that makes the flavour swaps (flow/eco_vt.tcl) reads
+  setup about 1 ns short after them, while the written database, loaded
+  afresh, reads +6.4 ps and sign-off agrees. The cause in the timer's
+  incremental update was not found, so the stage prints no slack after
+  the swaps.
+- The judged 10_final was written by applying the 20 swaps of the
+  stage's log to 9_eco; the committed stage, run afterwards on its own,
+  wrote an identical netlist and DEF (runs/eco_3.rst). The scan flush
+  ran on 9_eco's netlist, which differs from 10_final's only in those
+  cell flavours.
 - The read buses of six of the eight banks exceed 1.3 times their
   Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses
@@ -137,7 +147,7 @@ Open:
 - Route-2 was built by running route.tcl and finish.tcl on route-1's
   clock-tree database, whose inputs differ from the committed ones only
   in SDC comments, and eco-3 by running the ECO stages of commit ee211e8
-  on route-2. Since then pdn.tcl joins the rails and caps the via1
+  on route-2 and flow/eco_vt.tcl on the result. Since then pdn.tcl joins the rails and caps the via1
   landings from the start. `make signoff` from a clean checkout, which
   runs every stage with these scripts, has not been run.
 
@@ -153,6 +163,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
 | `make finish` | The flow through clock trees, routing, fill and GDS (build/flow/8_final.*) |
 | `make eco` | Repair on the routed database (9_1_eco), then routing, fill and GDS again (build/flow/9_eco.*); `ECO_ROUTE_MODE=changed` routes only the changed nets |
+| `make final` | Threshold-flavour swaps on the routed ECO database for the last hold and slew misses, with no wire changed, then DEF, netlist and GDS (build/flow/10_final.*) |
 | `make signoff` | Everything above from a clean checkout, the project's own checks on the final views, and the whole `signoff run` |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |
@@ -160,7 +171,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
 
 `make signoff` takes several hours and runs outside CI. CI itself took
-2,835 s on its last landing, most of it placement, which is over its
+3,288 s on its last landing, most of it placement, which is over its
 20-minute aim.
 
 Tools that the project needs, as installed on the build machine:

@@ -130,11 +130,15 @@ $gate_clk connect $upper_net
 puts "ECO clock gate [$gate getName] moved from [$feeder getName] to net [$upper_net getName]"
 
 # Clock-pin slew: the drivers of register and gate clock pins over the
-# limit are upsized one step in place. Eco-1 also moved them to the
-# centre of their loads, which put the two SRAM clock drivers inside the
-# macros' outlines and clocked factor bank 2 about 100 ps late
-# (runs/eco_1.rst), so no driver moves, and SRAM clock pins, which the
-# clock-pin slew limit does not cover, are left out.
+# limit are upsized one step in place. A leaf driver whose registers lie
+# far apart also moves to the centre of their bounding box, since its
+# long leaf wire sets the slew and a larger cell barely helps (eco-3:
+# 76.0 ps at TT behind clkbuf_2_3_0__095187_ after upsizing, whose two
+# far loads sit 88 um from it). Drivers of gates and buffers stay put,
+# because a move shifts a whole subtree (eco-1 clocked the Gram array's
+# port registers 62 ps early that way), and so do drivers of SRAM clock
+# pins, whose centre lies inside the macros (runs/eco_1.rst).
+set eco_clock_spread 50.0
 set upsize {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set worst_of {}
 foreach sta_pin [get_pins -hierarchical */CLK] {
@@ -155,10 +159,20 @@ dict for {name slew} $worst_of {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
   set drives_macro 0
+  set drives_tree 0
+  set loads {}
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
       set drives_macro 1
     }
+    if {![$iterm isInputSignal] || [string match clkload* [$load getName]]} {
+      continue
+    }
+    if {[regexp {^(BUF|INV|ICG|HB)} [[$load getMaster] getName]]} {
+      set drives_tree 1
+    }
+    lappend loads [$load getBBox]
   }
   if {$drives_macro || ![dict exists $upsize $master]} {
     continue
@@ -166,15 +180,35 @@ dict for {name slew} $worst_of {
   $inst swapMaster [[ord::get_db] findMaster [dict get $upsize $master]]
   puts [format "ECO clock driver %s (%s -> %s), worst slew %.1f ps at SS" \
     $name $master [[$inst getMaster] getName] $slew]
+
+  set x_min [lindex [lsort -integer [lmap box $loads {$box xMin}]] 0]
+  set x_max [lindex [lsort -integer [lmap box $loads {$box xMax}]] end]
+  set y_min [lindex [lsort -integer [lmap box $loads {$box yMin}]] 0]
+  set y_max [lindex [lsort -integer [lmap box $loads {$box yMax}]] end]
+  lassign [$inst getLocation] x y
+  set spread 0.0
+  foreach box $loads {
+    set distance [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / double($dbu)}]
+    set spread [expr {max($spread, $distance)}]
+  }
+  if {!$drives_tree && $spread > $eco_clock_spread} {
+    $inst setLocation [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+    puts [format "ECO clock driver %s moved to the centre of its %d loads, farthest %.1f um" \
+      $name [llength $loads] $spread]
+  }
 }
 
-# Port skew at SS: the Gram array's corner of the tree runs about 70 ps
-# ahead of the mean, and eco-1 clocked five chain ends there 62 ps
-# early (at most 50). Every core_clk port register more than 32 ps
-# ahead of the mean gets a delay buffer of the tree's own type ahead of
-# its clock pin, which is about 25 ps later; a second round catches
-# what one buffer leaves.
-set eco_port_early 0.032
+# Port skew at SS: sign-off measures each port register's clock arrival
+# against the mean of all the clock's registers (the mean that the port
+# budgets count from), at most 50 ps either way. Eco-3 took the mean of
+# the port registers alone, 13 ps later, so it delayed registers that
+# were in range and left a scan chain end 54.4 ps late. A core_clk port
+# register more than 38 ps early gets a delay buffer of the tree's own
+# type ahead of its clock pin, about 25 ps later. One more than 38 ps
+# late gets the nearest buffer or gate above it that is not yet SLVT
+# swapped to SLVT, which keeps every wire and is about 7 ps a level.
+set eco_port_early 0.038
+set eco_port_late  0.038
 set eco_port_clock_buffer BUFx12_ASAP7_75t_L
 
 proc port_registers {} {
@@ -196,27 +230,56 @@ proc port_registers {} {
   return $regs
 }
 
+# Buffers and gates of the clock path above a clock pin, nearest first
+proc clock_path_cells {iterm} {
+  set cells {}
+  for {set level 0} {$level < 32} {incr level} {
+    if {[$iterm getNet] eq "NULL"} {
+      break
+    }
+    set driver [clock_driver $iterm]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+
 set port_regs [port_registers]
 set port_clock_buffers 0
-for {set round 1} {$round <= 2} {incr round} {
-  set latency {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] core_clk] {
-    set name [get_full_name [$pin instance]]
-    if {[dict exists $port_regs $name]} {
-      dict set latency $pin [dict get $corners slow]
-    }
-  }
-  set values [dict values $latency]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+set port_clock_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [::clock_arrival::measure core_clk] clock_name pins means
+  set mean [dict get $means slow]
   set early {}
-  dict for {pin value} $latency {
+  set late {}
+  set count 0
+  set first 1.0
+  set last 0.0
+  dict for {pin corners} $pins {
+    if {![dict exists $port_regs [get_full_name [$pin instance]]]} {
+      continue
+    }
+    set value [dict get $corners slow]
+    incr count
+    set first [expr {min($first, $value)}]
+    set last [expr {max($last, $value)}]
     if {$value < $mean - $eco_port_early * 1e-9} {
       lappend early $pin
+    } elseif {$value > $mean + $eco_port_late * 1e-9} {
+      lappend late $pin
     }
   }
-  puts [format "ECO port skew round %d: %d core_clk port registers, mean %.4f ns, earliest %.4f ns, %d over %.0f ps early" \
-    $round [llength $values] [expr {$mean * 1e9}] [expr {[tcl::mathfunc::min {*}$values] * 1e9}] \
-    [llength $early] [expr {$eco_port_early * 1e3}]]
+  puts [format "ECO port skew round %d: %d core_clk port registers, mean of all registers %.4f ns, port registers %.4f to %.4f ns, %d early, %d late" \
+    $round $count [expr {$mean * 1e9}] [expr {$first * 1e9}] [expr {$last * 1e9}] \
+    [llength $early] [llength $late]]
+
   foreach pin $early {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -233,11 +296,33 @@ for {set round 1} {$round <= 2} {incr round} {
     $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
   }
-  if {[llength $early] == 0} {
+
+  set chosen {}
+  foreach pin $late {
+    foreach inst [clock_path_cells [sta::sta_to_db_pin $pin]] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+        continue
+      }
+      set fast [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+      if {$fast ne "NULL"} {
+        dict set chosen [$inst getName] [list $inst $fast]
+        break
+      }
+    }
+  }
+  dict for {name entry} $chosen {
+    lassign $entry inst fast
+    puts "ECO port skew: [$inst getName] [[$inst getMaster] getName] -> [$fast getName]"
+    $inst swapMaster $fast
+    incr port_clock_swaps
+  }
+
+  if {[llength $early] == 0 && [dict size $chosen] == 0} {
     break
   }
 }
-puts "ECO port registers delayed: $port_clock_buffers clock buffers"
+puts "ECO port registers: $port_clock_buffers delayed by a clock buffer, $port_clock_swaps clock cells swapped to SLVT"
 
 # ------------------------------------------------------------------
 # Constant inputs and slew (electrical)

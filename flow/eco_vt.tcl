@@ -55,6 +55,72 @@ proc output_slack {sta_inst side} {
 }
 
 # ------------------------------------------------------------------
+# Setup at the slow corner
+# ------------------------------------------------------------------
+# On each path with less than the setup margin, the slowest gates and
+# buffers take the next faster flavour, up to three a path, provided
+# each keeps twice the hold margin at the fast corner. The cells are
+# chosen from the timing before any swap, in one round, because this
+# session's timer read setup wrongly once cells had been swapped
+# (eco-3, section 5 of its record).
+
+set vt_setup_margin   10.0
+set vt_setup_per_path 3
+set faster {R L L SL}
+
+set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+             -endpoint_path_count 1 -slack_max $vt_setup_margin]
+# The paths go stale at the next slack query, so their cells' delays
+# are read out first.
+set path_delays {}
+foreach path $paths {
+  set previous ""
+  set delays {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"} {
+      lappend delays [list $pin [expr {$arrival - $previous}]]
+    }
+    set previous $arrival
+  }
+  lappend path_delays $delays
+}
+set candidates {}
+foreach delays $path_delays {
+  set taken 0
+  foreach entry [lsort -real -decreasing -index 1 $delays] {
+    if {$taken >= $vt_setup_per_path} {
+      break
+    }
+    set pin [lindex $entry 0]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      continue
+    }
+    set sta_inst [get_cells -of $pin]
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {[$inst isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set parts [flavour_of [[$inst getMaster] getName]]
+    if {$parts eq {} || ![dict exists $faster [lindex $parts 1]]} {
+      continue
+    }
+    if {[output_slack $sta_inst min] < 2 * $vt_hold_margin} {
+      continue
+    }
+    dict set candidates [$inst getName] [list $inst [dict get $faster [lindex $parts 1]]]
+    incr taken
+  }
+}
+set setup_swaps 0
+foreach entry [dict values $candidates] {
+  incr setup_swaps [swap_flavour {*}$entry]
+}
+puts "VT setup: [llength $paths] endpoints under $vt_setup_margin ps, $setup_swaps cells swapped"
+
+# ------------------------------------------------------------------
 # Hold at the fast corner
 # ------------------------------------------------------------------
 # On each short path the launching register or a buffer ahead of the
@@ -118,7 +184,6 @@ for {set round 1} {$round <= 3} {incr round} {
 # hold margin at the fast corner.
 
 set vt_slew_limit 320.0
-set faster {R L L SL}
 set slew_swaps 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
@@ -158,10 +223,43 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# ------------------------------------------------------------------
+# Clock-pin slew
+# ------------------------------------------------------------------
+# Sign-off allows 60 ps at a register's clock pin at TT, which is about
+# 64 ps at SS here (route-2: 73.7 ps at TT where SS read 79.4). The
+# driver of a register clock pin over 60 ps at SS takes the SL flavour,
+# which drives the leaf wire harder and keeps it (eco-4: 61.2 ps at TT
+# behind clkbuf_4_13_0_core_clk_regs, 59.0 ps with SL).
+set vt_clock_slew 60.0
+set chosen {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew eq "" || $slew <= $vt_clock_slew} {
+    continue
+  }
+  set driver [lindex [get_pins -quiet -of [get_nets -quiet -of $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of $driver]]
+  set parts [flavour_of [[$inst getMaster] getName]]
+  if {$parts eq {} || [lindex $parts 1] eq "SL"} {
+    puts [format "VT clock-pin slew %.1f ps behind %s: no faster flavour" $slew [get_full_name $driver]]
+    continue
+  }
+  dict set chosen [$inst getName] $inst
+  puts [format "VT clock-pin slew %.1f ps at %s" $slew [get_full_name $pin]]
+}
+set clock_swaps 0
+foreach inst [dict values $chosen] {
+  incr clock_swaps [swap_flavour $inst SL]
+}
+
 # No slack is reported here. After the swaps this session's timing read
 # setup about 1 ns short at both corners, where the written database,
 # loaded afresh with the same parasitics, reads +6.4 ps at SS (eco-3).
-puts "VT swaps: $hold_swaps for hold, $slew_swaps for slew"
+puts "VT swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps for clock-pin slew"
 
 # ------------------------------------------------------------------
 # Database and views

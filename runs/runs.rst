@@ -151,6 +151,26 @@ that decided something have a record of their own below the table.
      - +2.9 (sign-off, func, FF)
      - as 9_eco
      - as 9_eco; deck clean
+   * - eco-4
+     - 754baff, route-2's 8_final, ECO of d35a9be
+     - ECO repair, whole route again, GDS (9_eco); flow's own timing only
+     - 118,102 placed
+     - not read
+     - +0.3 (flow, SS)
+     - 0 (flow, SS)
+     - -0.9 (flow, FF)
+     - 0 at global route
+     - 0 markers after 8 passes (2 h 20 min at 13 threads)
+   * - eco-4, 10_final
+     - 754baff, eco-4's 9_eco, flavour swaps of eco_vt.tcl (f4bcc77)
+     - 66 cell flavours swapped, no wire changed, GDS (10_final); whole sign-off run
+     - 118,102 placed
+     - 16,170 (sign-off)
+     - +8.4 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - +6.8 (sign-off, func, FF)
+     - as 9_eco
+     - as 9_eco; deck clean
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -159,7 +179,8 @@ slack is the ideal-clock figure that the clock tree stage starts from.
 The slack of route-1 is the flow's own estimate with global-route
 parasitics and propagated clocks, after repair. The slack of route-2 is
 that of `signoff run` on its routed layout (runs/route_2.rst), and so are
-those of eco-1 and eco-3 (runs/eco_1.rst, runs/eco_3.rst).
+those of eco-1, eco-3 and eco-4 (runs/eco_1.rst, runs/eco_3.rst,
+runs/eco_4.rst).
 
 Every run used GRAM_ELEMENTS = 2, the smallest value that the
 architecture allows. At 2 the design already has about twice the planned
@@ -179,5 +200,6 @@ Records:
 - :doc:`route_2`
 - :doc:`eco_1`
 - :doc:`eco_3`
+- :doc:`eco_4`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

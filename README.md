@@ -9,10 +9,10 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run eco-3](doc/img/routed.png)
+![Routed design, run eco-4](doc/img/routed.png)
 
-The picture is the routed and filled database of run eco-3
-(build/flow2/9_eco; 10_final differs only in cell flavours), written by `scripts/layout_picture.tcl` at 700
+The picture is the routed and filled database of run eco-4
+(build/flow5/10_final), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
@@ -21,51 +21,49 @@ quarter is the notch.
 coverage, mutants and gate simulation. The whole design is routed with
 no detailed-routing marker, filled and written to GDS, and the whole
 `signoff run` has run on that layout. The latest judged layout is that
-of run eco-3 (build/flow2/10_final): the corrected ECO stages repaired
-route-2 and routed the whole design again (9_eco), and 20 threshold-flavour
-swaps, which change no wire, mended its last hold and slew misses
-(10_final). Setup, hold, slew, IR drop, DRC and routing pass. rtl and
-clocks (one port register 4.4 ps over the port-skew limit, two clock
-pins over the slew limit at TT) stay open and are listed below and in
+of run eco-4 (build/flow5/10_final): the ECO stages of commit d35a9be
+repaired route-2 and routed the whole design again (9_eco), and 66
+threshold-flavour swaps, which change no wire, mended its last setup,
+hold, slew and clock-pin slew margins (10_final). Every check but rtl
+passes, clocks included. rtl stays open and is listed below and in
 `signoff/pending`. The verdict on 10_final was SIGNOFF FAIL, because
-the pending rows of slack and electrical had nothing left to fail;
-those rows are removed here.
+the pending row of clocks had nothing left to fail; that row is removed
+here, which leaves SIGNOFF OPEN with rtl as the one open item.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
 Function figures come from `signoff run --only
 lock,design,bench,coverage,mutants` on commit 4ae046c and from the whole
-run below. Layout figures come from run eco-3 (runs/eco_3.rst): route-2's
+run below. Layout figures come from run eco-4 (runs/eco_4.rst): route-2's
 routed database (runs/route_2.rst) taken through flow/eco.tcl and
-flow/eco_route.tcl of commit ee211e8 (9_eco), then through
-flow/eco_vt.tcl (10_final), judged by `signoff run
-signoff/cholesky_precoder.toml -D flow=build/flow2 -D stage=10_final`
-(whole run). Where a row names 9_eco, the figure comes from the
-sign-off run of that stage. The RTL is the frozen RTL of commit 754baff throughout.
+flow/eco_route.tcl of commit d35a9be (9_eco), then through
+flow/eco_vt.tcl of commit f4bcc77 (10_final), judged by `signoff run
+signoff/cholesky_precoder.toml -D flow=build/flow5 -D stage=10_final`
+(whole run). The RTL is the frozen RTL of commit 754baff throughout.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +6.4 ps | signoff slack, eco-3 10_final |
-| Hold | met at SS and FF | WNS +2.9 ps at FF, +11.9 ps at TT, +13.2 ps at SS (9_eco: -1.9 ps at FF on 3 endpoints) | signoff slack, eco-3 10_final |
-| Shift mode | setup and hold met at 100 MHz | setup met (+73.4 ps at SS); hold +2.9 ps at FF | signoff slack, eco-3 10_final |
-| Slew | 320 ps at SS (Liberty limit) | worst 302.9 ps (9_eco: 320.4 ps on one pin) | signoff electrical, eco-3 10_final |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +8.4 ps | signoff slack, eco-4 10_final |
+| Hold | met at SS and FF | WNS +6.8 ps at FF, +13.5 ps at TT, +11.0 ps at SS | signoff slack, eco-4 10_final |
+| Shift mode | setup and hold met at 100 MHz | setup met (+72.6 ps at SS); hold +6.8 ps at FF | signoff slack, eco-4 10_final |
+| Slew | 320 ps at SS (Liberty limit) | worst 310.3 ps | signoff electrical, eco-4 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-3 10_final |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-4 10_final |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
-| Crossings | every crossing by a listed scheme | passes | crossings, eco-3 10_final |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | 54.4 ps at SS (1 of 853 over, late); clock-pin slew 76.0 ps at TT (2 of 13,286 pins over) | signoff clocks, eco-3 10_final |
-| Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-3 10_final |
-| DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-3 10_final |
+| Crossings | every crossing by a listed scheme | passes | crossings, eco-4 10_final |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 48.6 ps at SS, 34.8 ps at TT, 35.9 ps at FF; clock-pin slew 59.0 ps at TT | signoff clocks, eco-4 10_final |
+| Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-4 10_final |
+| DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-4 10_final |
 | Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
 | Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
-| Cells | about 50,000 | 118,142 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-3 10_final |
-| SLVT share | at most 35% of instances | 6.69% | check_slvt, eco-3 10_final |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on 10_final the chains pass the floorplan check; the scan flush of 9_eco's netlist passes (0 of 783 bits wrong) | check_floorplan, eco-3 10_final; scan_flush, eco-3 9_eco |
-| Static IR drop | 3% per rail | VDD 1.67%, VSS 1.63%; 81.8 mW in the workload | signoff ir and power, eco-3 10_final |
-| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-3 10_final |
+| Cells | about 50,000 | 118,102 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-4 10_final |
+| SLVT share | at most 35% of instances | 6.70% | check_slvt, eco-4 10_final |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on 10_final the chains pass the floorplan check; the scan flush passes (0 of 783 bits wrong) on the netlist of eco-4's first 10_final, which differs only in four clock cells' flavours | check_floorplan, eco-4 10_final; scan_flush, eco-4 build/flow4 |
+| Static IR drop | 3% per rail | VDD 1.73%, VSS 1.84%; 81.8 mW in the workload | signoff ir and power, eco-4 10_final |
+| Bank bus length | 1.3 x Manhattan | 6 of 8 buses over, worst 4.59 (factor bank 0) | check_bus_length, eco-4 10_final |
 
 ## What is closed and what is open
 
@@ -83,8 +81,8 @@ Closed:
   trees, timing repair at both corners and in both modes, global and
   detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, and
   the ECO stages on the routed database.
-- Sign-off checks that pass on the routed layout of eco-3 (10_final):
-  slack, electrical, lock, design, bench, coverage, mutants, gatesim,
+- Sign-off checks that pass on the routed layout of eco-4 (10_final):
+  clocks, slack, electrical, lock, design, bench, coverage, mutants, gatesim,
   equiv, structure, crossings, size, placement, macros, grid, routing,
   lvs, corners, parasitics, sdc, constrained, exceptions, power, goals,
   ir and drc (runs/signoff.csv).
@@ -97,32 +95,34 @@ Closed:
   via1 landings are now extended on M2 (flow/rail_vias.tcl).
 - The tie cell that drove 91 constant inputs: each load has its own tie
   cell after the ECO.
-- Setup at SS (+6.4 ps) and hold at every corner (+2.9 ps at FF), after
+- Setup at SS (+8.4 ps) and hold at every corner (+6.8 ps at FF), after
   eco-1's hold fault (clock drivers moved into the factor banks'
-  outline) was undone by running the corrected eco.tcl on route-2 again,
-  and the last three hold misses at FF were mended by flavour swaps.
+  outline) was undone by running the corrected eco.tcl on route-2 again;
+  the last small margins are mended by flavour swaps (flow/eco_vt.tcl).
 - Slew at SS: the last pin over the limit was mended by a flavour swap
-  of its driver (302.9 ps worst).
+  of its driver (310.3 ps worst in eco-4).
+- Port skew: eco.tcl now measures port registers against the mean of
+  all the clock's registers, as sign-off does, delays those more than
+  38 ps early and speeds up the clock cells above those more than 38 ps
+  late (48.6 ps worst, early, at SS).
+- Clock-pin slew: leaf clock drivers with far registers move to the
+  centre of their loads in eco.tcl, and drivers still over 60 ps at SS
+  take the SL flavour in eco_vt.tcl (59.0 ps worst at TT).
 
 Open:
 
-- Port skew at SS is 54.4 ps (at most 50) on one late register,
-  anchors.factor.entry[27].below_diagonal.value[21]; the 57 early port
-  registers that eco.tcl delayed now pass. Clock-pin slew at TT is
-  76.0 ps (at most 60) on two pins behind clkbuf_2_3_0__095187_. Eco.tcl
-  upsizes such drivers in place; eco-1, which also moved this one to
-  its loads, read 47.4 ps there, so moving the drivers that feed no
-  SRAM is the next step.
 - The session that makes the flavour swaps (flow/eco_vt.tcl) reads
   setup about 1 ns short after them, while the written database, loaded
-  afresh, reads +6.4 ps and sign-off agrees. The cause in the timer's
+  afresh, reads the same setup as sign-off (eco-3: +6.4 ps), so the
+  stage picks every setup swap from the timing before any swap. The cause in the timer's
   incremental update was not found, so the stage prints no slack after
   the swaps.
-- The judged 10_final was written by applying the 20 swaps of the
-  stage's log to 9_eco; the committed stage, run afterwards on its own,
-  wrote an identical netlist and DEF (runs/eco_3.rst). The scan flush
-  ran on 9_eco's netlist, which differs from 10_final's only in those
-  cell flavours.
+- Port skew at SS has 1.4 ps left on the early side: the clock-pin
+  step of eco_vt.tcl also swaps drivers of clock-gate pins, which the
+  limit does not cover (delaybuf_18_core_clk), and that clocks the
+  ingest registers under it earlier (runs/eco_4.rst).
+- The scan flush ran on the netlist of eco-4's first 10_final, which
+  differs from the judged one only in four clock cells' flavours.
 - The read buses of six of the eight banks exceed 1.3 times their
   Manhattan distance (worst 4.59, factor bank 0): the data leaves the
   macros' pins on M4 and detours to free M6 tracks. Routing the buses
@@ -132,24 +132,32 @@ Open:
   synthesis merges because their next states are equal, which
   scripts/merged_sign_bits.sh proves; the rest come from the weight
   table of the interpolation lanes, which synthesis maps with a
-  registered read. equiv and gate simulation pass.
+  registered read. equiv and gate simulation pass. An RTL change that
+  keeps none of those registers passes the rtl check on its own
+  synthesis and floorplan (commit 0bc4111 on branch rtl-regs; bench,
+  coverage and mutants pass). It is not on main because no layout has
+  been built from it: the whole flow takes about 9 hours of machine
+  time, more than one working session, and placement of its synthesis
+  read -159.5 ps of setup at SS where the frozen RTL read -56.0 ps.
 - Routing only the nets that an ECO changes stopped with DRT-1231 (a
   pin without an access point, on a net that was not changed) in a
   probe on route-2 and in eco-2, so an ECO routes the whole design
-  again (eco-3: 2 h 25 min at 14 threads, 34 GB).
+  again (eco-4: 2 h 20 min at 13 threads, 33 GB).
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- CI took 3,288 s on its last landing, over its 20-minute aim, because it
+- CI took 3,331 s on its last landing, over its 20-minute aim, because it
   places the full design.
 - Route-2 was built by running route.tcl and finish.tcl on route-1's
   clock-tree database, whose inputs differ from the committed ones only
-  in SDC comments, and eco-3 by running the ECO stages of commit ee211e8
-  on route-2 and flow/eco_vt.tcl on the result. Since then pdn.tcl joins the rails and caps the via1
-  landings from the start. `make signoff` from a clean checkout, which
-  runs every stage with these scripts, has not been run.
+  in SDC comments, and eco-4 by running the ECO stages of commits d35a9be
+  and f4bcc77 on route-2, in build folders of their own (runs/eco_4.rst).
+  Since then pdn.tcl joins the rails and caps the via1 landings from the
+  start. `make signoff` from a clean checkout, which runs every stage
+  with these scripts, has not been run: its two whole routes alone take
+  about 5.5 hours.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script

@@ -214,8 +214,8 @@ test-bench:
 four-state:
 	scripts/four_state_sim.sh
 
-# Proof that the registers which synthesis merges in the substitution
-# MAC hold equal next states in the RTL (see signoff/pending, rtl)
+# Proof that the top tree bits which the substitution MAC drops before
+# its registers equal the sign bit it keeps
 merged-sign-bits:
 	scripts/merged_sign_bits.sh
 

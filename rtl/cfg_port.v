@@ -9,7 +9,7 @@ module cfg_port (
   input  wire [5:0]  reg_addr,
   input  wire [31:0] reg_wdata,
   output reg         reg_ack,
-  output reg  [31:0] reg_rdata,
+  output wire [31:0] reg_rdata,
   output reg  [51:0] bundle,
   output reg         bundle_req,
   input  wire        bundle_ack,
@@ -116,15 +116,25 @@ module cfg_port (
     endcase
   end
 
+  // Only the ID word reaches bits 31 to 24, so a flag of an ID read is
+  // registered for them. Registers for the set bits of ID_VALUE would be
+  // equal, and synthesis would merge them.
+  reg [23:0] rdata_low;
+  reg        rdata_id;
+
   always @(posedge clk) begin
     if (rst) begin
       reg_ack <= 1'b0;
-      reg_rdata <= 32'd0;
+      rdata_low <= 24'd0;
+      rdata_id <= 1'b0;
     end else begin
       reg_ack <= access;
-      reg_rdata <= read_access ? read_value : 32'd0;
+      rdata_low <= read_access ? read_value[23:0] : 24'd0;
+      rdata_id <= read_access && (reg_addr == ADDR_ID);
     end
   end
+
+  assign reg_rdata = {rdata_id ? ID_VALUE[31:24] : 8'd0, rdata_low};
 
   // ==================================================================
   // Bundle crossing source

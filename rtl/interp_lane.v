@@ -90,36 +90,17 @@ module interp_lane #(
     end
   endfunction
 
-  // weight w1 = (2048 k + 1) div 3
+  // weight w1 = (2048 k + 1) div 3, with k from 0 to 23
+  // The weight is computed as 683 k - (k + 1) div 3, not looked up,
+  // because Yosys maps a table of constants (a case or an indexed vector)
+  // to a ROM and pulls param_source into its read port. The netlist
+  // would then hold registers that the RTL lacks.
   function [13:0] weight;
     input [4:0] k;
+    reg [13:0] index;
     begin
-      case (k)
-        5'd0:  weight = 14'd0;
-        5'd1:  weight = 14'd683;
-        5'd2:  weight = 14'd1365;
-        5'd3:  weight = 14'd2048;
-        5'd4:  weight = 14'd2731;
-        5'd5:  weight = 14'd3413;
-        5'd6:  weight = 14'd4096;
-        5'd7:  weight = 14'd4779;
-        5'd8:  weight = 14'd5461;
-        5'd9:  weight = 14'd6144;
-        5'd10: weight = 14'd6827;
-        5'd11: weight = 14'd7509;
-        5'd12: weight = 14'd8192;
-        5'd13: weight = 14'd8875;
-        5'd14: weight = 14'd9557;
-        5'd15: weight = 14'd10240;
-        5'd16: weight = 14'd10923;
-        5'd17: weight = 14'd11605;
-        5'd18: weight = 14'd12288;
-        5'd19: weight = 14'd12971;
-        5'd20: weight = 14'd13653;
-        5'd21: weight = 14'd14336;
-        5'd22: weight = 14'd15019;
-        default: weight = 14'd15701;
-      endcase
+      index = {9'd0, k};
+      weight = 14'd683 * index - (index + 14'd1) / 14'd3;
     end
   endfunction
 
@@ -323,7 +304,7 @@ module interp_lane #(
   reg [3:0]  param_da     [0:1];
   reg [3:0]  param_db     [0:1];
   reg [3:0]  param_extra  [0:1];
-  reg [23:0] param_digits [0:1];
+  reg [6:0]  param_digits [0:1];
   reg        param_left   [0:1];
   reg [4:0]  param_amount [0:1];
 
@@ -340,6 +321,12 @@ module interp_lane #(
   wire [4:0] shift = param_source[T_SHIFT +: 5];
   wire       new_left = (shift >= twice_exponent);
 
+  // Every weight is 0, 683 or 1365 modulo 2048, so its five low Booth
+  // digits are one equal digit (0, -1 or +1) whose "one" bit digit 5
+  // repeats, and digit 7 is +1 exactly when digit 6 is negative. Only
+  // the seven digit bits that differ are held for each thread, because
+  // synthesis merges registers with equal inputs and the netlist would
+  // then lack the RTL's copies.
   solve_booth_encode #(
     .WIDTH (16)
   ) weight_encode (
@@ -354,7 +341,7 @@ module interp_lane #(
       param_da[param_source[T_THREAD]] <= new_da;
       param_db[param_source[T_THREAD]] <= new_db;
       param_extra[param_source[T_THREAD]] <= new_da + new_db;
-      param_digits[param_source[T_THREAD]] <= new_digits;
+      param_digits[param_source[T_THREAD]] <= {new_digits[20:16], new_digits[2], new_digits[0]};
       param_left[param_source[T_THREAD]] <= new_left;
       param_amount[param_source[T_THREAD]] <= new_left ? shift - twice_exponent : twice_exponent - shift;
     end
@@ -411,7 +398,9 @@ module interp_lane #(
   end
 
   // stage n holds the descriptor of the data entering b(n+1)
-  wire [23:0] digits_2 = param_digits[stage_thread[1]];
+  wire [6:0]  kept_2 = param_digits[stage_thread[1]];
+  wire [2:0]  low_digit_2 = {kept_2[1], 1'b0, kept_2[0]};
+  wire [23:0] digits_2 = {2'b00, kept_2[6], kept_2[6:2], kept_2[0], {5{low_digit_2}}};
   wire [4:0]  round_2 = 5'd13 + {1'b0, stage_extra[1]};
   wire [3:0]  extra_4 = stage_extra[3];
 

@@ -134,29 +134,38 @@ module solve_mac #(
     .carry (im_carry)
   );
 
-  reg [35:0] re_sum_q;
-  reg [35:0] re_carry_q;
-  reg [35:0] im_sum_q;
-  reg [35:0] im_carry_q;
+  // The tree's sum bits 33 to 35 and carry bits 34 and 35 are equal for
+  // every operand (scripts/merged_sign_bits.sh), so one register holds
+  // each group and is sign-extended after it. Synthesis would merge the
+  // copies, and the netlist would then lack registers of the RTL.
+  reg [33:0] re_sum_q;
+  reg [34:0] re_carry_q;
+  reg [33:0] im_sum_q;
+  reg [34:0] im_carry_q;
 
   always @(posedge clk) begin
     if (run) begin
-      re_sum_q <= re_sum;
-      re_carry_q <= re_carry;
-      im_sum_q <= im_sum;
-      im_carry_q <= im_carry;
+      re_sum_q <= re_sum[33:0];
+      re_carry_q <= re_carry[34:0];
+      im_sum_q <= im_sum[33:0];
+      im_carry_q <= im_carry[34:0];
     end
   end
+
+  wire [35:0] re_sum_wide = {{2{re_sum_q[33]}}, re_sum_q};
+  wire [35:0] re_carry_wide = {re_carry_q[34], re_carry_q};
+  wire [35:0] im_sum_wide = {{2{im_sum_q[33]}}, im_sum_q};
+  wire [35:0] im_carry_wide = {im_carry_q[34], im_carry_q};
 
   // ------------------------------------------------------------------
   // m2: accumulate
   // ------------------------------------------------------------------
   wire [35:0] acc_re = accumulator_in[35:0];
   wire [35:0] acc_im = accumulator_in[71:36];
-  wire [35:0] re_majority = (acc_re & re_sum_q) | (acc_re & re_carry_q) | (re_sum_q & re_carry_q);
-  wire [35:0] im_majority = (acc_im & im_sum_q) | (acc_im & im_carry_q) | (im_sum_q & im_carry_q);
-  wire [35:0] re_three_sum = acc_re ^ re_sum_q ^ re_carry_q;
-  wire [35:0] im_three_sum = acc_im ^ im_sum_q ^ im_carry_q;
+  wire [35:0] re_majority = (acc_re & re_sum_wide) | (acc_re & re_carry_wide) | (re_sum_wide & re_carry_wide);
+  wire [35:0] im_majority = (acc_im & im_sum_wide) | (acc_im & im_carry_wide) | (im_sum_wide & im_carry_wide);
+  wire [35:0] re_three_sum = acc_re ^ re_sum_wide ^ re_carry_wide;
+  wire [35:0] im_three_sum = acc_im ^ im_sum_wide ^ im_carry_wide;
 
   solve_prefix_adder #(
     .WIDTH (36)

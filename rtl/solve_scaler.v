@@ -15,9 +15,12 @@ module solve_scaler (
 );
 
   // operands
+  // Digit 8 of the unsigned reciprocal is +1 exactly when digit 7 is
+  // negative, so only digits 0 to 7 are registered. A register for digit
+  // 8 would be merged by synthesis, and the netlist would then lack it.
   wire [26:0] reciprocal_digits;
   reg  [31:0] value_q;
-  reg  [26:0] digits_q;
+  reg  [23:0] digits_q;
 
   solve_booth_encode #(
     .WIDTH (18)
@@ -29,9 +32,11 @@ module solve_scaler (
   always @(posedge clk) begin
     if (run && load) begin
       value_q <= value;
-      digits_q <= reciprocal_digits;
+      digits_q <= reciprocal_digits[23:0];
     end
   end
+
+  wire [26:0] digits_wide = {2'b00, digits_q[23], digits_q};
 
   // ------------------------------------------------------------------
   // sc1: products plus half of the dropped weight
@@ -54,7 +59,7 @@ module solve_scaler (
     .OUT_WIDTH (33)
   ) re_product (
     .multiplicand (value_q[15:0]),
-    .digits       (digits_q),
+    .digits       (digits_wide),
     .negate       (1'b0),
     .rows         (re_rows),
     .negative_row (re_negative),
@@ -67,7 +72,7 @@ module solve_scaler (
     .OUT_WIDTH (33)
   ) im_product (
     .multiplicand (value_q[31:16]),
-    .digits       (digits_q),
+    .digits       (digits_wide),
     .negate       (1'b0),
     .rows         (im_rows),
     .negative_row (im_negative),

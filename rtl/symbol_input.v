@@ -68,7 +68,6 @@ module symbol_input (
   reg  [1:0]       mode;
   reg  [1:0]       settle;
   reg  [1:0]       buffer_state [0:1];
-  reg  [TAG_W-1:0] buffer_tag   [0:1];
   reg  [63:0]      beats        [0:7];
   reg              fill;
   reg              head;
@@ -86,6 +85,12 @@ module symbol_input (
   reg  [3:0]       symbol;
   reg              marker_pending;
   reg              marker_pair;
+
+  // Bits 3 to 0 of a buffered tag are fixed (its buffer, no marker,
+  // valid), so only the fields above them are stored. Stored, they would
+  // be equal registers that synthesis merges, and the netlist would then
+  // lack registers of the RTL.
+  reg  [TAG_W-1:T_SLOT+1] buffer_tag [0:1];
 
   assign slot_data = {beats[7], beats[6], beats[5], beats[4], beats[3], beats[2], beats[1], beats[0]};
 
@@ -200,7 +205,7 @@ module symbol_input (
       end else if (transfer && mode == IN_SLOT) begin
         if (beat == 2'd3) begin
           buffer_state[fill] <= COMPLETE;
-          buffer_tag[fill] <= {tone_tag[TAG_W-1:T_SLOT+1], fill, tone_tag[T_SLOT-1:0]};
+          buffer_tag[fill] <= tone_tag[TAG_W-1:T_SLOT+1];
           fill <= ~fill;
           if (tone_tag[T_LAST]) begin
             mode <= START;
@@ -260,6 +265,6 @@ module symbol_input (
   wire [TAG_W-1:0] marker_tag = {28'd0, 1'b0, 1'b0, marker_pair, 1'b0, 1'b0, 1'b1, 1'b0};
 
   assign head_valid = marker_pending || (buffer_state[head] == COMPLETE);
-  assign head_tag = marker_pending ? marker_tag : buffer_tag[head];
+  assign head_tag = marker_pending ? marker_tag : {buffer_tag[head], head, 3'b001};
 
 endmodule

@@ -2,12 +2,12 @@
 # ------------------------------------------------------------------
 # merged_sign_bits.sh : the substitution MAC's top tree bits are equal
 # ------------------------------------------------------------------
-# Synthesis keeps one register for re_sum_q/im_sum_q bits 33 to 35 and
-# for re_carry_q/im_carry_q bits 34 and 35 of solve_mac, because their
-# next states are the same function. This script proves with Yosys's SAT
-# solver, from any register state, that the RTL's copies are equal, for
-# both values of CONJUGATE. It backs the record of the rtl check in
-# signoff/pending; it is not a sign-off check.
+# solve_mac registers only bits 33:0 of each tree sum and bits 34:0 of
+# each carry, and sign-extends them after the register. That is exact
+# only while tree sum bits 33 to 35 and carry bits 34 and 35 are equal.
+# This script proves with Yosys's SAT solver, from any register state,
+# that they are, for both values of CONJUGATE. It is not a sign-off
+# check.
 #
 # Usage: merged_sign_bits.sh [--bad]
 #   --bad  asks for a false equality (sum bit 35 against bit 32), which

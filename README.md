@@ -199,7 +199,7 @@ folder; every result rebuilds from the committed files.
 | `scripts/four_state_sim.sh` | No control output unknown after reset, in Icarus |
 | `scripts/feed_points.tcl` | Generates the feed points that the IR analysis uses |
 | `scripts/congestion_picture.py` | Routed wire density map from a DEF (doc/img/congestion.png for route-2) |
-| `scripts/merged_sign_bits.sh` | Proves that the registers synthesis merges in the substitution MAC have equal next states in the RTL |
+| `scripts/merged_sign_bits.sh` | Proves that the tree bits the substitution MAC drops before its registers equal the sign bit it keeps |
 
 Each was seen to fail once on a bad input (runs/own_checks.rst).
 

@@ -353,10 +353,72 @@ module interp_lane #(
   // ------------------------------------------------------------------
   // b1 operands
   // ------------------------------------------------------------------
-  wire        parity = param_parity[blend_thread];
-  wire        alone = param_alone[blend_thread];
-  wire [31:0] chunk_a = parity ? chunks[63:32] : chunks[31:0];
-  wire [31:0] chunk_b = alone ? 32'd0 : (parity ? chunks[31:0] : chunks[63:32]);
+  // chunk_a and chunk_b are each one word of ten: the four low and four
+  // high words of raw and the two held words. Which one follows from
+  // blend_chunk, held_valid and the thread's parity and alone flags. The
+  // choice is made a cycle ahead from those registers' next states and
+  // held one-hot in select_a and select_b, so that b1 starts with an
+  // AND-OR of ten terms and not with a chain of multiplexers behind the
+  // wide fanout of blend_chunk (placed slack of the lane F blend path,
+  // runs/place_5.rst). Both selects equal the decode of the current
+  // registers from the first clock edge on; the testbench asserts it.
+  wire       next_thread = run ? blend_next_thread : blend_thread;
+  wire [1:0] next_chunk = run ? blend_next_chunk : blend_chunk;
+  wire       param_write = run & param_hit;
+  wire       param_write_next = param_write & (param_source[T_THREAD] == next_thread);
+  wire       next_parity = param_write_next ? new_parity : param_parity[next_thread];
+  wire       next_alone = param_write_next ? new_alone : param_alone[next_thread];
+  reg        next_held;
+
+  always @(*) begin
+    if (rst) begin
+      next_held = 1'b0;
+    end else if (return_valid_2 && !return_exponent_2 && !run && blend_active) begin
+      next_held = 1'b1;
+    end else if (run && blend_active) begin
+      next_held = 1'b0;
+    end else begin
+      next_held = held_valid;
+    end
+  end
+
+  reg  [9:0] next_select_a;
+  reg  [9:0] next_select_b;
+  reg  [9:0] select_a;
+  reg  [9:0] select_b;
+  integer    select_word;
+  integer    chunk_word;
+
+  always @(*) begin
+    for (select_word = 0; select_word < 4; select_word = select_word + 1) begin
+      next_select_a[select_word] = !next_held && !next_parity && (next_chunk == select_word);
+      next_select_a[4 + select_word] = !next_held && next_parity && (next_chunk == select_word);
+      next_select_b[select_word] = !next_alone && !next_held && next_parity && (next_chunk == select_word);
+      next_select_b[4 + select_word] = !next_alone && !next_held && !next_parity && (next_chunk == select_word);
+    end
+    next_select_a[8] = next_held && !next_parity;
+    next_select_a[9] = next_held && next_parity;
+    next_select_b[8] = !next_alone && next_held && next_parity;
+    next_select_b[9] = !next_alone && next_held && !next_parity;
+  end
+
+  always @(posedge clk) begin
+    select_a <= next_select_a;
+    select_b <= next_select_b;
+  end
+
+  wire [319:0] words = {held_chunks, raw};
+  reg  [31:0]  chunk_a;
+  reg  [31:0]  chunk_b;
+
+  always @(*) begin
+    chunk_a = 32'd0;
+    chunk_b = 32'd0;
+    for (chunk_word = 0; chunk_word < 10; chunk_word = chunk_word + 1) begin
+      chunk_a = chunk_a | ({32{select_a[chunk_word]}} & words[32*chunk_word +: 32]);
+      chunk_b = chunk_b | ({32{select_b[chunk_word]}} & words[32*chunk_word +: 32]);
+    end
+  end
   wire [3:0]  shift_a = blend_recip ? param_da[blend_thread] : param_db[blend_thread];
   wire [3:0]  shift_b = blend_recip ? param_db[blend_thread] : param_da[blend_thread];
   wire        extend_low_a = blend_recip ? 1'b0 : chunk_a[15];

@@ -1881,4 +1881,51 @@ module cholesky_precoder_tb;
     $finish;
   end
 
+  // ------------------------------------------------------------------
+  // Internal assertion: b1 operand selects of both interpolation lanes
+  // ------------------------------------------------------------------
+  // interp_lane registers select_a and select_b from the next states of
+  // blend_chunk, held_valid and the thread's parity and alone flags. They
+  // must equal the decode of those registers in every cycle after the
+  // first clock edge.
+  function automatic [19:0] lane_selects(input [1:0] chunk, input held,
+                                         input parity, input alone);
+    reg [9:0] a;
+    reg [9:0] b;
+    integer   w;
+    begin
+      a = 10'd0;
+      b = 10'd0;
+      for (w = 0; w < 4; w = w + 1) begin
+        a[w]     = !held && !parity && (chunk == w);
+        a[4 + w] = !held && parity && (chunk == w);
+        b[w]     = !alone && !held && parity && (chunk == w);
+        b[4 + w] = !alone && !held && !parity && (chunk == w);
+      end
+      a[8] = held && !parity;
+      a[9] = held && parity;
+      b[8] = !alone && held && parity;
+      b[9] = !alone && held && !parity;
+      lane_selects = {b, a};
+    end
+  endfunction
+
+  initial begin : lane_select_check
+    #0.001;
+    @(posedge core_clk);
+    forever begin
+      @(negedge core_clk);
+      if ({dut.symbols.lane_f.select_b, dut.symbols.lane_f.select_a} !==
+          lane_selects(dut.symbols.lane_f.blend_chunk, dut.symbols.lane_f.held_valid,
+                       dut.symbols.lane_f.param_parity[dut.symbols.lane_f.blend_thread],
+                       dut.symbols.lane_f.param_alone[dut.symbols.lane_f.blend_thread]))
+        fail("lane F b1 operand selects differ from their registers' decode");
+      if ({dut.symbols.lane_b.select_b, dut.symbols.lane_b.select_a} !==
+          lane_selects(dut.symbols.lane_b.blend_chunk, dut.symbols.lane_b.held_valid,
+                       dut.symbols.lane_b.param_parity[dut.symbols.lane_b.blend_thread],
+                       dut.symbols.lane_b.param_alone[dut.symbols.lane_b.blend_thread]))
+        fail("lane B b1 operand selects differ from their registers' decode");
+    end
+  end
+
 endmodule

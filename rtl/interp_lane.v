@@ -361,7 +361,9 @@ module interp_lane #(
   // AND-OR of ten terms and not with a chain of multiplexers behind the
   // wide fanout of blend_chunk (placed slack of the lane F blend path,
   // runs/place_5.rst). Both selects equal the decode of the current
-  // registers from the first clock edge on; the testbench asserts it.
+  // registers from the first clock edge on. The bench compares every
+  // output beat with the model: with the held term of select_a[8] taken
+  // from the current held_valid instead, test=stalls (seed 1) fails.
   wire       next_thread = run ? blend_next_thread : blend_thread;
   wire [1:0] next_chunk = run ? blend_next_chunk : blend_chunk;
   wire       param_write = run & param_hit;

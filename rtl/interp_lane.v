@@ -360,7 +360,7 @@ module interp_lane #(
   // held one-hot in select_a and select_b, so that b1 starts with an
   // AND-OR of ten terms and not with a chain of multiplexers behind the
   // wide fanout of blend_chunk (placed slack of the lane F blend path,
-  // runs/place_5.rst). Both selects equal the decode of the current
+  // runs/route_3.rst). Both selects equal the decode of the current
   // registers from the first clock edge on. The bench compares every
   // output beat with the model: with the held term of select_a[8] taken
   // from the current held_valid instead, test=stalls (seed 1) fails.

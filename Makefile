@@ -10,12 +10,15 @@ BUILD         ?= build/flow
 THREADS       ?= 8
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOORPLAN_BOX ?=
-# Routing of the ECO stage: full or changed (flow/eco_route.tcl)
+# Routing of the routed ECO stage: full or changed (flow/eco_route.tcl)
 ECO_ROUTE_MODE ?= full
+# Routed stage that the flavour swaps start from: 8_final, or 9_eco
+# after a routed ECO (make eco VT_FROM=9_eco final)
+VT_FROM ?= 8_final
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_BUILD   := $(abspath $(BUILD))
-export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS ECO_ROUTE_MODE
+export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS ECO_ROUTE_MODE VT_FROM
 ifneq ($(strip $(FLOORPLAN_BOX)),)
 export FLOORPLAN_BOX
 endif
@@ -39,11 +42,13 @@ PDN_INPUTS       := $(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl flow/pdn.tcl f
 SCAN_INPUTS      := $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 PLACE_INPUTS     := $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 CTS_INPUTS       := $(BUILD)/5_place.odb flow/cts.tcl flow/cts_shift.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ROUTE_INPUTS     := $(BUILD)/6_cts.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+FIX_INPUTS       := $(BUILD)/6_cts.odb flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+GROUTE_INPUTS    := $(BUILD)/6_3_fix.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ROUTE_INPUTS     := $(BUILD)/7_1_groute.odb flow/route_detail.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-VT_INPUTS        := $(BUILD)/9_eco.odb flow/eco_vt.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+VT_INPUTS        := $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/clock_paths.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
 # stamp(inputs, settings): hash of the files' content and of the settings
 define stamp
@@ -125,11 +130,24 @@ $(BUILD)/6_cts.odb: $(BUILD)/6_cts.hash
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_cts.log
 	$(call stage,6_2_cts_shift,flow/cts_shift.tcl)
 
-$(BUILD)/7_route.hash: $(BUILD)/6_cts.odb FORCE
+# The repairs of eco.tcl, timed with placement wires, ahead of routing
+$(BUILD)/6_3_fix.hash: $(BUILD)/6_cts.odb FORCE
+	$(call stamp,$(FIX_INPUTS))
+$(BUILD)/6_3_fix.odb: $(BUILD)/6_3_fix.hash
+	rm -f $@
+	ECO_AT=cts $(call stage,6_3_fix,flow/eco.tcl)
+
+$(BUILD)/7_1_groute.hash: $(BUILD)/6_3_fix.odb FORCE
+	$(call stamp,$(GROUTE_INPUTS))
+$(BUILD)/7_1_groute.odb: $(BUILD)/7_1_groute.hash
+	rm -f $@
+	$(call stage,7_1_groute,flow/route.tcl)
+
+$(BUILD)/7_route.hash: $(BUILD)/7_1_groute.odb FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(BUILD)/7_route.odb: $(BUILD)/7_route.hash
 	rm -f $@
-	$(call stage,7_route,flow/route.tcl)
+	$(call stage,7_route,flow/route_detail.tcl)
 
 $(BUILD)/8_final.hash: $(BUILD)/7_route.odb FORCE
 	$(call stamp,$(FINISH_INPUTS))
@@ -141,7 +159,7 @@ $(BUILD)/9_1_eco.hash: $(BUILD)/8_final.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/9_1_eco.odb: $(BUILD)/9_1_eco.hash
 	rm -f $@
-	$(call stage,9_1_eco,flow/eco.tcl)
+	ECO_AT=routed $(call stage,9_1_eco,flow/eco.tcl)
 
 $(BUILD)/9_eco.hash: $(BUILD)/9_1_eco.odb FORCE
 	$(call stamp,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_MODE))
@@ -150,7 +168,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
 	$(call stage,9_eco,flow/eco_route.tcl)
 
 $(BUILD)/10_final.hash: $(BUILD)/9_eco.odb FORCE
-	$(call stamp,$(VT_INPUTS))
+	$(call stamp,$(VT_INPUTS),$(VT_FROM))
 $(BUILD)/10_final.odb: $(BUILD)/10_final.hash
 	rm -f $@
 	$(call stage,10_final,flow/eco_vt.tcl)

@@ -1,15 +1,37 @@
 # ------------------------------------------------------------------
-# eco.tcl : repair on the routed database (stage 9_1_eco)
+# eco.tcl : repair ahead of routing (stage 6_3_fix) or on the routed
+# database (stage 9_1_eco)
 # ------------------------------------------------------------------
-# Reads the routed, filled database, repairs what sign-off of the
-# routed layout found, and writes 9_1_eco.odb with new guides for the
-# nets that changed and their names in 9_1_eco.nets. eco_route.tcl
-# routes them. Each step names the sign-off item that it answers.
+# ECO_AT=cts (the flow's default) reads the database after the clock
+# tree, 6_cts, times it with wires estimated from placement, and writes
+# 6_3_fix.odb, which route.tcl routes. ECO_AT=routed reads
+# the routed, filled database 8_final, times it with extracted wires,
+# and writes 9_1_eco.odb with new guides for the nets that changed and
+# their names in 9_1_eco.nets; eco_route.tcl routes them. The steps
+# were found on routed layouts (routes 2 to eco-4) and name the sign-off
+# item that each answers. Run before routing, they spare a second whole
+# detailed route.
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
 source $::env(PROJECT_ROOT)/flow/rail_vias.tcl
+source $::env(PROJECT_ROOT)/flow/clock_paths.tcl
 
-open_stage 8_final
+set eco_at cts
+if {[info exists ::env(ECO_AT)]} {
+  set eco_at $::env(ECO_AT)
+}
+if {$eco_at eq "cts"} {
+  set eco_from 6_cts
+  set eco_out  6_3_fix
+} elseif {$eco_at eq "routed"} {
+  set eco_from 8_final
+  set eco_out  9_1_eco
+} else {
+  error "ECO_AT is cts or routed, not $eco_at"
+}
+puts "ECO at $eco_at: $eco_from -> $eco_out"
+
+open_stage $eco_from
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
@@ -31,14 +53,19 @@ set eco_port_hold_margin  20
 set eco_clock_slew_ss     62.0
 
 # ------------------------------------------------------------------
-# Parasitics of the routed wires
+# Parasitics: extracted from the routed wires, or estimated from
+# placement
 # ------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/9_1_eco_before.spef
-read_spef $build/9_1_eco_before.spef
-report_slack "routed, before the ECO"
+if {$eco_at eq "routed"} {
+  define_process_corner -ext_model_index 0 typical
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build/9_1_eco_before.spef
+  read_spef $build/9_1_eco_before.spef
+} else {
+  estimate_parasitics -placement
+}
+report_slack "$eco_from, before the ECO"
 
 remove_fillers
 
@@ -72,7 +99,9 @@ foreach net [$block getNets] {
 set joined [join_end_rails $block M5 $pdn_m5_width]
 puts "ECO rails joined to the grid: $joined straps extended"
 
-global_route -start_incremental
+if {$eco_at eq "routed"} {
+  global_route -start_incremental
+}
 
 # ------------------------------------------------------------------
 # Clock tree (clocks)
@@ -80,18 +109,14 @@ global_route -start_incremental
 # Port skew: the output registers of sym_out_data sit behind their own
 # clock gate, whose branch has one buffer level more than the other
 # gated branches; route-2 clocked them 51 to 55 ps after the mean of
-# the port registers at SS (at most 50). The gate's clock input moves
-# one buffer up the tree, which is about 30 ps earlier.
+# the port registers at SS (at most 50). Where sym_out_data[0] is more
+# than eco_port_late after the mean of all core_clk registers, the
+# gate's clock input moves one buffer up the tree, which is about 30 ps
+# earlier. A tree built afresh may not have that extra level, so the
+# move depends on the measured arrival.
+set eco_port_early 0.038
+set eco_port_late  0.038
 
-proc clock_driver {iterm} {
-  set net [$iterm getNet]
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return $other
-    }
-  }
-  return NULL
-}
 
 set reg NULL
 foreach inst [$block getInsts] {
@@ -102,6 +127,17 @@ foreach inst [$block getInsts] {
 if {$reg eq "NULL"} {
   error "ECO: the register sym_out_data\[0\] is not in the database"
 }
+lassign [::clock_arrival::measure core_clk] clock_name pins means
+set out_arrival ""
+dict for {sta_pin corners} $pins {
+  if {[sta::sta_to_db_pin $sta_pin] eq [$reg findITerm CLK]} {
+    set out_arrival [dict get $corners slow]
+  }
+}
+if {$out_arrival eq ""} {
+  error "ECO: no clock arrival at sym_out_data\[0\]"
+}
+set out_late [expr {$out_arrival - [dict get $means slow]}]
 set pin [$reg findITerm CLK]
 set gate NULL
 for {set level 0} {$level < 8} {incr level} {
@@ -119,15 +155,21 @@ for {set level 0} {$level < 8} {incr level} {
 if {$gate eq "NULL"} {
   error "ECO: no clock gate above sym_out_data\[0\]"
 }
-set gate_clk [$gate findITerm CLK]
-set feeder [[clock_driver $gate_clk] getInst]
-if {![string match BUF* [[$feeder getMaster] getName]]} {
-  error "ECO: the gate [$gate getName] is fed by [$feeder getName], not a buffer"
+if {$out_late > $eco_port_late * 1e-9} {
+  set gate_clk [$gate findITerm CLK]
+  set feeder [[clock_driver $gate_clk] getInst]
+  if {![string match BUF* [[$feeder getMaster] getName]]} {
+    error "ECO: the gate [$gate getName] is fed by [$feeder getName], not a buffer"
+  }
+  set upper_net [[$feeder findITerm A] getNet]
+  $gate_clk disconnect
+  $gate_clk connect $upper_net
+  puts [format "ECO clock gate %s moved from %s to net %s (sym_out_data\[0\] %.1f ps late at SS)" \
+    [$gate getName] [$feeder getName] [$upper_net getName] [expr {$out_late * 1e12}]]
+} else {
+  puts [format "ECO clock gate %s kept: sym_out_data\[0\] %.1f ps from the mean at SS" \
+    [$gate getName] [expr {$out_late * 1e12}]]
 }
-set upper_net [[$feeder findITerm A] getNet]
-$gate_clk disconnect
-$gate_clk connect $upper_net
-puts "ECO clock gate [$gate getName] moved from [$feeder getName] to net [$upper_net getName]"
 
 # Clock-pin slew: the drivers of register and gate clock pins over the
 # limit are upsized one step in place. A leaf driver whose registers lie
@@ -207,54 +249,24 @@ dict for {name slew} $worst_of {
 # type ahead of its clock pin, about 25 ps later. One more than 38 ps
 # late gets the nearest buffer or gate above it that is not yet SLVT
 # swapped to SLVT, which keeps every wire and is about 7 ps a level.
-set eco_port_early 0.038
-set eco_port_late  0.038
 set eco_port_clock_buffer BUFx12_ASAP7_75t_L
 
-proc port_registers {} {
-  set regs {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
-                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    set end [get_property $path endpoint]
-    if {![get_property $end is_port]} {
-      dict set regs [get_full_name [get_cells -of $end]] 1
-    }
-  }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max \
-                  -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {![get_property $start is_port]} {
-      dict set regs [get_full_name [get_cells -of $start]] 1
-    }
-  }
-  return $regs
-}
 
-# Buffers and gates of the clock path above a clock pin, nearest first
-proc clock_path_cells {iterm} {
-  set cells {}
-  for {set level 0} {$level < 32} {incr level} {
-    if {[$iterm getNet] eq "NULL"} {
-      break
-    }
-    set driver [clock_driver $iterm]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    lappend cells $inst
-    set iterm [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-    if {$iterm eq "NULL"} {
-      break
-    }
-  }
-  return $cells
-}
 
+# Before routing the estimate is no guide: at global route on route-2's
+# tree it put the mean of all registers at 480 ps and the port registers
+# 410 to 534 ps apart, where the extracted routes read 445 ps and 399 to
+# 502 ps. This step therefore runs on the routed database only, and
+# eco_vt.tcl mends the registers still out of range after detailed
+# routing by flavour.
 set port_regs [port_registers]
 set port_clock_buffers 0
 set port_clock_swaps 0
-for {set round 1} {$round <= 4} {incr round} {
+set port_rounds [expr {$eco_at eq "routed" ? 4 : 0}]
+if {$port_rounds == 0} {
+  puts "ECO port skew: skipped before routing"
+}
+for {set round 1} {$round <= $port_rounds} {incr round} {
   lassign [::clock_arrival::measure core_clk] clock_name pins means
   set mean [dict get $means slow]
   set early {}
@@ -338,11 +350,22 @@ foreach inst [$block getInsts] {
     lappend tie_masters $master
   }
 }
+# The placer's grid is built by remove_fillers on the routed database
+# only; before routing, repair_tie_fanout crashed without it (signal 8
+# in Opendp::pointOffMacro), so the placement is legalized first.
+if {$eco_at eq "cts"} {
+  detailed_placement
+}
 foreach master $tie_masters {
   set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
   set lib_cell [lindex [get_lib_cells */$master] 0]
   set library [get_name [get_property $lib_cell library]]
   repair_tie_fanout -separation 1.0 $library/$master/$port
+}
+# Before routing, repair_design stopped with EST-0104 (inconsistent
+# parasitics state) after the tie cells; the wires are estimated again.
+if {$eco_at eq "cts"} {
+  estimate_parasitics -placement
 }
 
 # The slew margin covers the change that the new routes bring
@@ -438,12 +461,17 @@ dict for {name net} $changed {
   }
 }
 puts "ECO [dict size $changed] nets changed"
-set list [open $build/9_1_eco.nets w]
+set list [open $build/$eco_out.nets w]
 puts $list [join [lsort [dict keys $changed]] \n]
 close $list
 
 global_connect
-global_route -end_incremental
-report_slack "after the ECO's repair (routed parasitics, new nets unestimated)"
+if {$eco_at eq "routed"} {
+  global_route -end_incremental
+  report_slack "after the ECO's repair (routed parasitics, new nets unestimated)"
+} else {
+  estimate_parasitics -placement
+  report_slack "after the ECO's repair (placement parasitics)"
+}
 
-write_db [stage_db 9_1_eco]
+write_db [stage_db $eco_out]

@@ -1,23 +1,39 @@
 # ------------------------------------------------------------------
-# eco_vt.tcl : threshold-flavour swaps on the routed ECO database
+# eco_vt.tcl : threshold-flavour swaps on the routed database
 # ------------------------------------------------------------------
 # The R, L and SL flavours of an ASAP7 cell share one footprint and one
 # set of pin shapes, and differ only in the implant layers, so a swap
-# keeps every wire. This stage mends the last small hold and slew
-# misses of the routed design that way, and writes 10_final.
+# keeps every wire. This stage mends the last small setup, hold, slew
+# and clock misses of the routed design that way, and writes 10_final.
+# VT_FROM names the routed stage: 8_final (the flow's default) or
+# 9_eco (after a routed ECO, eco.tcl with ECO_AT=routed).
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
+source $::env(PROJECT_ROOT)/flow/clock_paths.tcl
 
-open_stage 9_eco
+set vt_from 8_final
+if {[info exists ::env(VT_FROM)]} {
+  set vt_from $::env(VT_FROM)
+}
+if {$vt_from eq "8_final"} {
+  set vt_spef $build/7_route.spef
+} elseif {$vt_from eq "9_eco"} {
+  set vt_spef $build/9_eco.spef
+} else {
+  error "VT_FROM is 8_final or 9_eco, not $vt_from"
+}
+
+open_stage $vt_from
 set ::clock_tree_built 1
 read_constraints func
 set block [ord::get_db_block]
 
-# The swaps change no wire, so the parasitics of 9_eco serve throughout.
-# Extraction here would also rewrite the wires in order form, which
-# drops the router's patch rectangles from the database.
-read_spef $build/9_eco.spef
-report_slack "routed ECO, before the swaps"
+# The swaps change no wire, so the parasitics of the routed stage serve
+# throughout (fill cells have no nets). Extraction here would also
+# rewrite the wires in order form, which drops the router's patch
+# rectangles from the database.
+read_spef $vt_spef
+report_slack "$vt_from, before the swaps"
 
 # Margins in ps over zero (the libraries' time unit, which get_property
 # and find_timing_paths use)
@@ -55,6 +71,60 @@ proc output_slack {sta_inst side} {
 }
 
 # ------------------------------------------------------------------
+# Port skew at the slow corner (chosen here, swapped last)
+# ------------------------------------------------------------------
+# Sign-off allows each port register's clock arrival 50 ps either side
+# of the mean of all core_clk registers at SS. A register more than
+# 45 ps late gets the nearest buffer or gate above it one flavour
+# faster, one more than 45 ps early the nearest one that is not R one
+# flavour slower, about 7 ps a step (eco-4). The cells are chosen from
+# the timing before any swap, like the other steps, and swapped at the
+# end, so that the steps between them time the tree as routed.
+
+set vt_port_skew 45.0
+set faster {R L L SL}
+set slower {SL L L R}
+set port_regs [port_registers]
+
+# {instance name -> {instance flavour}} for the port registers out of
+# range, from the clock arrivals as timed now
+proc port_skew_choose {label} {
+  global port_regs vt_port_skew faster slower
+  lassign [::clock_arrival::measure core_clk] clock_name pins means
+  set mean [dict get $means slow]
+  set port_chosen {}
+  set count 0
+  set out 0
+  dict for {pin corners} $pins {
+    if {![dict exists $port_regs [get_full_name [$pin instance]]]} {
+      continue
+    }
+    incr count
+    set offset [expr {([dict get $corners slow] - $mean) * 1e12}]
+    if {abs($offset) <= $vt_port_skew} {
+      continue
+    }
+    incr out
+    set step [expr {$offset > 0 ? $faster : $slower}]
+    set found 0
+    foreach inst [clock_path_cells [sta::sta_to_db_pin $pin]] {
+      set parts [flavour_of [[$inst getMaster] getName]]
+      if {$parts ne {} && [dict exists $step [lindex $parts 1]]} {
+        dict set port_chosen [$inst getName] [list $inst [dict get $step [lindex $parts 1]]]
+        set found 1
+        break
+      }
+    }
+    puts [format "VT port skew %s: %.1f ps at %s, %s" $label $offset [get_full_name $pin] \
+      [expr {$found ? "clock cell chosen" : "no clock cell to swap"}]]
+  }
+  puts [format "VT port skew %s: %d core_clk port registers, mean %.1f ps, %d out of range, %d clock cells chosen" \
+    $label $count [expr {$mean * 1e12}] $out [dict size $port_chosen]]
+  return $port_chosen
+}
+set port_chosen [port_skew_choose "round 1"]
+
+# ------------------------------------------------------------------
 # Setup at the slow corner
 # ------------------------------------------------------------------
 # On each path with less than the setup margin, the slowest gates and
@@ -66,7 +136,6 @@ proc output_slack {sta_inst side} {
 
 set vt_setup_margin   10.0
 set vt_setup_per_path 3
-set faster {R L L SL}
 
 set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
              -endpoint_path_count 1 -slack_max $vt_setup_margin]
@@ -256,10 +325,31 @@ foreach inst [dict values $chosen] {
   incr clock_swaps [swap_flavour $inst SL]
 }
 
+# Port skew: round 1 as chosen before any swap; rounds 2 and 3 time the
+# tree again after all swaps, the clock-pin ones included (eco-4's
+# clock-pin swap of delaybuf_18_core_clk moved ingest registers 3 ps
+# earlier, to 48.6 ps at sign-off)
+set port_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  if {$round > 1} {
+    set port_chosen [port_skew_choose "round $round"]
+  }
+  set swapped 0
+  dict for {name entry} $port_chosen {
+    if {![dict exists $chosen $name]} {
+      incr swapped [swap_flavour {*}$entry]
+    }
+  }
+  incr port_swaps $swapped
+  if {$swapped == 0 && $round > 1} {
+    break
+  }
+}
+
 # No slack is reported here. After the swaps this session's timing read
 # setup about 1 ns short at both corners, where the written database,
 # loaded afresh with the same parasitics, reads +6.4 ps at SS (eco-3).
-puts "VT swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps for clock-pin slew"
+puts "VT swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps for clock-pin slew, $port_swaps for port skew"
 
 # ------------------------------------------------------------------
 # Database and views
@@ -269,4 +359,4 @@ write_db [stage_db 10_final]
 set views_stage 10_final
 source $project/flow/views.tcl
 
-file copy -force $build/9_eco.spef $build/10_final.spef
+file copy -force $vt_spef $build/10_final.spef

@@ -1,12 +1,12 @@
 # ------------------------------------------------------------------
-# route.tcl : global and detailed routing on M2 to M7
+# route.tcl : global routing on M2 to M7 and repair (stage 7_1_groute)
 # ------------------------------------------------------------------
+# Starts from 6_3_fix, the tree after eco.tcl's repairs (ECO_AT=cts);
+# route_detail.tcl routes the result in detail.
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
 
-set detail_route_iterations 24
-
-open_stage 6_cts
+open_stage 6_3_fix
 set ::clock_tree_built 1
 read_constraints func
 file mkdir $build/reports
@@ -47,37 +47,5 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_slack "after repair at global route"
 
-# Checkpoint: detailed routing can start again from here
 write_db [stage_db 7_1_groute]
 
-# ------------------------------------------------------------------
-# Antennas
-# ------------------------------------------------------------------
-# The technology LEF of this platform states no antenna rules, so the
-# check is expected to find nothing and repair is run only on findings.
-
-if {[check_antennas] > 0} {
-  repair_antennas -iterations $antenna_iterations
-  detailed_placement
-  global_connect
-}
-
-# ------------------------------------------------------------------
-# Detailed route
-# ------------------------------------------------------------------
-
-# The iteration cap bounds the run: markers left after it are counted
-# by check_drc in finish and by sign-off, and go to the ECO stage.
-detailed_route -output_drc $build/reports/7_route_drc.rpt -verbose 1 \
-  -droute_end_iter $detail_route_iterations
-check_antennas
-
-# The database is written ahead of extraction, which drops the
-# router's patches.
-write_db [stage_db 7_route]
-
-define_process_corner -ext_model_index 0 typical
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_route.spef
-read_spef $build/7_route.spef
-report_slack "after detailed route"

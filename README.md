@@ -169,9 +169,9 @@ of its own; signoff's clocks check judges clock-pin slew.
 |---|---|
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation and the merged-register proof |
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
-| `make finish` | The flow through clock trees, routing, fill and GDS (build/flow/8_final.*) |
-| `make eco` | Repair on the routed database (9_1_eco), then routing, fill and GDS again (build/flow/9_eco.*); `ECO_ROUTE_MODE=changed` routes only the changed nets |
-| `make final` | Threshold-flavour swaps on the routed ECO database for the last hold and slew misses, with no wire changed, then DEF, netlist and GDS (build/flow/10_final.*) |
+| `make finish` | The flow through clock trees, the repairs found on routed layouts (6_3_fix: flow/eco.tcl with ECO_AT=cts), global routing and repair (7_1_groute), detailed routing (7_route), fill and GDS (build/flow/8_final.*) |
+| `make final` | Threshold-flavour swaps on the routed database for the last setup, hold, slew, clock-pin slew and port-skew misses, with no wire changed, then DEF, netlist and GDS (build/flow/10_final.*) |
+| `make eco` | Only where a miss needs new wires: repair on the routed database (9_1_eco: flow/eco.tcl with ECO_AT=routed), then routing, fill and GDS again (build/flow/9_eco.*); `make final VT_FROM=9_eco` then swaps on that |
 | `make signoff` | Everything above from a clean checkout, the project's own checks on the final views, and the whole `signoff run` |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |

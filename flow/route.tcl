@@ -5,8 +5,6 @@
 # route_detail.tcl routes the result in detail.
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
-source $::env(PROJECT_ROOT)/flow/clock_paths.tcl
-source $::env(PROJECT_ROOT)/flow/late_launch.tcl
 
 open_stage 6_3_fix
 set ::clock_tree_built 1
@@ -41,9 +39,6 @@ report_slack "after global route"
 # Wires estimated from the routes replace the placement model, so
 # timing is repaired again and the routes follow the moved cells.
 global_route -start_incremental
-# Long leaf wires show at global route: the late-launch step of eco.tcl
-# runs again here, with the wires of the global routes (clock_paths.tcl)
-puts "late-launch leaves moved: [move_late_leaves 40.0 50.0]"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -41,3 +41,42 @@ and check_floorplan.tcl holds every later stage to it.
 The box is derived afresh from the netlist at every clean build, which
 gives the figures above for the frozen RTL. A run on a changed netlist
 keeps this box with ``make FLOORPLAN_BOX="327.024 204.66"``.
+
+Reopened for the rtl check
+==========================
+
+Sign-off's rtl check failed on every layout of the frozen RTL: synthesis
+merged equal registers and moved a register into a ROM's read port, so
+384 of 13,487 registers of the netlist had no equal in the RTL (the
+eco-4 report, runs/eco_4.rst). That report is the reason for the changes
+of commits 0bc4111 (no register that synthesis merges or moves) and
+a47a775 (one-hot operand selects in the interpolation lanes, for the
+placed timing that the first change lost). Route-3 (runs/route_3.rst)
+lays the changed RTL out from an empty build folder, so the box is
+derived afresh from its netlist:
+
+.. list-table:: Outline of the RTL of commit a47a775
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Box width
+     - 326.160 um
+   * - Box height
+     - 204.120 um
+   * - Box area
+     - 66,575.8 um2
+   * - Area of the L (the box less its north-east quarter)
+     - 49,931.8 um2
+   * - Width to height
+     - 1.598
+   * - Standard cells, scan twins and macros from the netlist
+     - 13,533.1, 968.8 and 8,426.9 um2
+   * - Utilization of the L from the netlist
+     - 45.9%
+
+The figures come from route-3's floorplan log (FLOORPLAN lines) and its
+build/flow/outline.tcl. The RTL is frozen again at that commit, with the
+same rule for later changes; the two commits after it change only
+comments in rtl/interp_lane.v, and synthesis of the later text gave a
+byte-identical netlist.

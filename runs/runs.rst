@@ -171,6 +171,16 @@ that decided something have a record of their own below the table.
      - +6.8 (sign-off, func, FF)
      - as 9_eco
      - as 9_eco; deck clean
+   * - route-3
+     - a47a775 (rtl-regs), flow of 36546cb
+     - synthesis to global route and repair (7_1_groute), from an empty build folder
+     - 107,265 placed; 102,530 synthesis
+     - 13,533 (netlist)
+     - -125.8 (flow, SS, global route, after setup repair)
+     - -0.98 (flow, SS, global route)
+     - not read (stopped in hold repair)
+     - none reported
+     - not routed
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -180,7 +190,10 @@ The slack of route-1 is the flow's own estimate with global-route
 parasitics and propagated clocks, after repair. The slack of route-2 is
 that of `signoff run` on its routed layout (runs/route_2.rst), and so are
 those of eco-1, eco-3 and eco-4 (runs/eco_1.rst, runs/eco_3.rst,
-runs/eco_4.rst).
+runs/eco_4.rst). Route-3 and route-4 are built from the RTL of a47a775
+in empty build folders, with an outline of 326.160 x 204.120 um
+derived from its netlist; their slack is the flow's own at the named
+stage.
 
 Every run used GRAM_ELEMENTS = 2, the smallest value that the
 architecture allows. At 2 the design already has about twice the planned
@@ -201,5 +214,6 @@ Records:
 - :doc:`eco_1`
 - :doc:`eco_3`
 - :doc:`eco_4`
+- :doc:`route_3`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

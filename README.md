@@ -17,30 +17,36 @@ pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
-**Status: not signed off.** The RTL is frozen and passes its testbench,
-coverage, mutants and gate simulation. The whole design is routed with
-no detailed-routing marker, filled and written to GDS, and the whole
-`signoff run` has run on that layout. The latest judged layout is that
-of run eco-4 (build/flow5/10_final): the ECO stages of commit d35a9be
-repaired route-2 and routed the whole design again (9_eco), and 66
-threshold-flavour swaps, which change no wire, mended its last setup,
-hold, slew and clock-pin slew margins (10_final). Every check but rtl
-passes, clocks included. rtl stays open and is listed below and in
-`signoff/pending`. The verdict on 10_final was SIGNOFF FAIL, because
-the pending row of clocks had nothing left to fail; that row is removed
-here, which leaves SIGNOFF OPEN with rtl as the one open item.
+**Status: not signed off.** The RTL passes its testbench, coverage and
+mutants. It was changed after the freeze, for sign-off's rtl check
+(runs/rtl_freeze.rst): commit 0bc4111 keeps no register that synthesis
+merges or moves into a ROM, and commit a47a775 shortens the
+interpolation lanes' first blend stage, which the first change had
+slowed. The last judged layout, run eco-4 (build/flow5/10_final), was
+built from the RTL before those changes (commit 754baff): every sign-off
+check but rtl passed on it. No layout of the current RTL is routed yet.
+Route-3 took it through global routing from an empty build folder and
+stopped there with setup at -125.8 ps, from a clock leaf behind factor
+bank 0 (runs/route_3.rst). Route-4 adds soft blockages behind the
+banks' back edges, which keep that leaf and the read-bus loads out of
+the strip; at this commit it is in its clock-tree stage
+(runs/route_4.rst). The flow now routes once in detail:
+the repairs that the ECO stage found on routed layouts run ahead of
+routing, and only flavour swaps, which change no wire, follow the route.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Function figures come from `signoff run --only
-lock,design,bench,coverage,mutants` on commit 4ae046c and from the whole
-run below. Layout figures come from run eco-4 (runs/eco_4.rst): route-2's
-routed database (runs/route_2.rst) taken through flow/eco.tcl and
-flow/eco_route.tcl of commit d35a9be (9_eco), then through
+Function figures (bench, coverage, mutants) come from `signoff run
+--only lock,design,bench,coverage,mutants` on the current RTL (commit
+a47a775; the later commits change only comments in rtl/). Layout
+figures come from run eco-4 (runs/eco_4.rst), the last judged layout:
+route-2's routed database (runs/route_2.rst) taken through flow/eco.tcl
+and flow/eco_route.tcl of commit d35a9be (9_eco), then through
 flow/eco_vt.tcl of commit f4bcc77 (10_final), judged by `signoff run
 signoff/cholesky_precoder.toml -D flow=build/flow5 -D stage=10_final`
-(whole run). The RTL is the frozen RTL of commit 754baff throughout.
+(whole run). Those layouts were built from the RTL of commit 754baff,
+before the current RTL; the outline row is the current RTL's.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -49,7 +55,7 @@ signoff/cholesky_precoder.toml -D flow=build/flow5 -D stage=10_final`
 | Shift mode | setup and hold met at 100 MHz | setup met (+72.6 ps at SS); hold +6.8 ps at FF | signoff slack, eco-4 10_final |
 | Slew | 320 ps at SS (Liberty limit) | worst 310.3 ps | signoff electrical, eco-4 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the routed netlist | bench, gatesim, eco-4 10_final |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the current RTL; gate simulation passed on eco-4's synthesized and routed netlists (RTL of 754baff) | bench; gatesim, eco-4 10_final |
 | Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
@@ -57,8 +63,8 @@ signoff/cholesky_precoder.toml -D flow=build/flow5 -D stage=10_final`
 | Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 48.6 ps at SS, 34.8 ps at TT, 35.9 ps at FF; clock-pin slew 59.0 ps at TT | signoff clocks, eco-4 10_final |
 | Routing | no marker; signals on M1 to M7 | 0 markers after 8 detailed passes, signals on M2 to M7; LVS by connectivity passes | routing, lvs, eco-4 10_final |
 | DRC | no judged marker | passes, 258 rules run (route-2: 162 V1.S.3) | signoff drc, eco-4 10_final |
-| Outline | L, box 1.6:1, north-east quarter notched | 327.024 x 204.66 um (66,929 um2 box, 50,197 um2 L) | runs/rtl_freeze.rst |
-| Utilization of the L | 46% at start | 45.8% from the netlist | check_floorplan |
+| Outline | L, box 1.6:1, north-east quarter notched | 326.160 x 204.120 um (66,576 um2 box, 49,932 um2 L) for the current RTL; eco-4: 327.024 x 204.66 um | runs/rtl_freeze.rst |
+| Utilization of the L | 46% at start | 45.9% from the netlist (current RTL) | check_floorplan, route-3 |
 | Cells | about 50,000 | 118,102 placed after the ECO (100,578 placed before the tree) | check_slvt, eco-4 10_final |
 | SLVT share | at most 35% of instances | 6.70% | check_slvt, eco-4 10_final |
 | Scan | eight chains, balanced within 10% | 8 chains of 1,654 to 1,661 flops, one lockup latch; on 10_final the chains pass the floorplan check; the scan flush passes (0 of 783 bits wrong) on the netlist of eco-4's first 10_final, which differs only in four clock cells' flavours | check_floorplan, eco-4 10_final; scan_flush, eco-4 build/flow4 |
@@ -72,16 +78,21 @@ Closed:
 - Specification, interface, integration notes and the design review
   table (doc/), with every finding tied to a run.
 - Bit-exact reference model and vectors. The full RTL passes all ten bench
-  runs, coverage and the mutant bar, and gate simulation passes every run
-  on the synthesized and the routed netlist.
-- RTL freeze at commit 754baff, with the outline it gives
-  (runs/rtl_freeze.rst).
+  runs, coverage and the mutant bar. Gate simulation passed every run on
+  eco-4's synthesized and routed netlists (RTL of 754baff); it has not
+  run on a netlist of the current RTL.
+- RTL freeze at commit a47a775, with the outline it gives; reopened once,
+  from 754baff, for the rtl check (runs/rtl_freeze.rst).
 - The flow from committed scripts through synthesis, the L floorplan,
   power grid, scan-flop swap with eight stitched chains, placement, clock
   trees, timing repair at both corners and in both modes, global and
   detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, and
-  the ECO stages on the routed database.
-- Sign-off checks that pass on the routed layout of eco-4 (10_final):
+  the ECO stages on the routed database (eco-4). The flow now runs the
+  ECO's repairs ahead of routing (6_3_fix) and flavour swaps after one
+  detailed route (10_final); eco.tcl and eco_route.tcl remain for a miss
+  that needs new wires.
+- Sign-off checks that passed on the routed layout of eco-4 (10_final,
+  RTL of 754baff):
   clocks, slack, electrical, lock, design, bench, coverage, mutants, gatesim,
   equiv, structure, crossings, size, placement, macros, grid, routing,
   lvs, corners, parasitics, sdc, constrained, exceptions, power, goals,
@@ -124,21 +135,33 @@ Open:
 - The scan flush ran on the netlist of eco-4's first 10_final, which
   differs from the judged one only in four clock cells' flavours.
 - The read buses of six of the eight banks exceed 1.3 times their
-  Manhattan distance (worst 4.59, factor bank 0): the data leaves the
-  macros' pins on M4 and detours to free M6 tracks. Routing the buses
-  first or with a layer assignment is not yet tried.
-- The rtl check finds 384 of 13,487 registers whose next state differs
-  from the RTL from matching random states. 64 are registers that
-  synthesis merges because their next states are equal, which
-  scripts/merged_sign_bits.sh proves; the rest come from the weight
-  table of the interpolation lanes, which synthesis maps with a
-  registered read. equiv and gate simulation pass. An RTL change that
-  keeps none of those registers passes the rtl check on its own
-  synthesis and floorplan (commit 0bc4111 on branch rtl-regs; bench,
-  coverage and mutants pass). It is not on main because no layout has
-  been built from it: the whole flow takes about 9 hours of machine
-  time, more than one working session, and placement of its synthesis
-  read -159.5 ps of setup at SS where the frozen RTL read -56.0 ps.
+  Manhattan distance on eco-4 (worst 4.59, factor bank 0). The placer
+  puts read-bus loads behind the banks, across the macro from their pins
+  (route-3's placement: 221 and 224 of the 256 loads of factor banks 0
+  and 2, 39 and 28 of the 48 of channel banks 0 and 2), where the route
+  must go round the macro. The floorplan now puts a soft blockage behind
+  each bank's back edge, out to the next bank or to the row's start.
+  On route-4's placement no load lies behind factor banks 0 and 2 or
+  channel banks 1 to 3, 10 lie behind channel bank 0 and 62 behind
+  each of factor banks 1 and 3 (in the next pair's channel and between
+  factor bank 3 and the notch). Route-4 is not routed yet, so
+  check_bus_length has not run on it.
+- rtl: on eco-4, 384 of 13,487 registers of the netlist differ from the
+  RTL of 754baff from matching random states, because synthesis merged
+  equal registers and moved a register into the weight table's read
+  port. The current RTL keeps none of those registers, and the rtl
+  check passed on its own synthesis and floorplan (commit 0bc4111), but
+  no layout of it is routed yet (route-3, route-4 above), so the item
+  stays open.
+- Clock skew that only global routing shows: on route-3 a leaf behind
+  factor bank 0 read 601 ps with placement wires and 722 ps at global
+  route, against about 480 ps at the registers it feeds, and setup
+  repair at global route stopped at -125.8 ps. A step that moved such
+  leaves up the tree made it worse and was taken out (runs/route_3.rst).
+- Port skew is judged only on the routed database: an estimate from the
+  global routes of route-2's tree was 35 ps off in the mean. The flavour
+  swaps after the route mend registers more than 45 ps out; a larger
+  miss needs the routed ECO (make eco).
 - Routing only the nets that an ECO changes stopped with DRT-1231 (a
   pin without an access point, on a net that was not changed) in a
   probe on route-2 and in eco-2, so an ECO routes the whole design
@@ -155,9 +178,10 @@ Open:
   in SDC comments, and eco-4 by running the ECO stages of commits d35a9be
   and f4bcc77 on route-2, in build folders of their own (runs/eco_4.rst).
   Since then pdn.tcl joins the rails and caps the via1 landings from the
-  start. `make signoff` from a clean checkout, which runs every stage
-  with these scripts, has not been run: its two whole routes alone take
-  about 5.5 hours.
+  start, and the flow routes once in detail. `make signoff` from a clean
+  checkout has not run to its end: route-3 and route-4 ran its stages
+  from empty build folders only as far as global routing, and a whole
+  run takes about six hours of machine time.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script

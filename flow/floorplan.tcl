@@ -165,6 +165,53 @@ foreach {west east} [concat $channel_banks $factor_banks] {
   $channel setSoft
 }
 
+# Backs of the factor banks: a soft blockage beside each factor bank's
+# back edge, over the bank's height, out to the next bank, the west edge
+# or the notch. The placer put read-bus loads there (eco-4: the AND gates
+# of factor bank 0's rd_out[106] 21 um west of its pins, across the
+# macro, so that the route ran around it, 4.59 times the Manhattan
+# distance). Without logic behind the banks the loads sit south of them,
+# where the channels open.
+set backs {}
+foreach {west east} $factor_banks {
+  lappend backs [[$block findInst $west] getBBox] west
+  lappend backs [[$block findInst $east] getBBox] east
+}
+set back_edges {}
+foreach {box side} $backs {
+  lappend back_edges [list $side [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+}
+set xs {}
+foreach edge $back_edges {
+  lappend xs [lindex $edge 1] [lindex $edge 2]
+}
+foreach edge $back_edges {
+  lassign $edge side x_min x_max y_min y_max
+  if {$side eq "west"} {
+    set limit 0
+    foreach x $xs {
+      if {$x < $x_min && $x > $limit} {
+        set limit $x
+      }
+    }
+    set region [list $limit $y_min $x_min $y_max]
+  } else {
+    set limit [um $half_w]
+    foreach x $xs {
+      if {$x > $x_max && $x < $limit} {
+        set limit $x
+      }
+    }
+    set region [list $x_max $y_min $limit $y_max]
+  }
+  if {[lindex $region 2] > [lindex $region 0]} {
+    set back [odb::dbBlockage_create $block {*}$region]
+    $back setSoft
+    puts [format "soft blockage behind a factor bank: %.3f %.3f %.3f %.3f um" \
+      {*}[lmap v $region {expr {$v / double($dbu)}}]]
+  }
+}
+
 # ------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------

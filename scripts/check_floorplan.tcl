@@ -233,13 +233,47 @@ foreach macro [concat $channel_banks $factor_banks] {
 verdict halos [expr {[llength $crowding] == 0}] \
   "[llength $crowding] cells within $macro_halo um of a macro [lrange $crowding 0 3]"
 
-set channels 0
+# Soft blockages: one in each pin channel, between a pair's facing
+# edges, and one behind each factor bank's back edge over its height
+set soft {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
-    incr channels
+    set box [$blockage getBBox]
+    lappend soft [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-verdict channels [expr {$channels == 4}] "$channels soft blockages in the pin channels (4 expected)"
+set channels 0
+foreach banks [list $channel_banks $factor_banks] {
+  foreach {west east} $banks {
+    set left  [$west getBBox]
+    set right [$east getBBox]
+    foreach box $soft {
+      if {$box eq [list [$left xMax] [$left yMin] [$right xMin] [$right yMax]]} {
+        incr channels
+        break
+      }
+    }
+  }
+}
+verdict channels [expr {$channels == 4}] "$channels of 4 pin channels under a soft blockage"
+
+set backs 0
+set index 0
+foreach inst $factor_banks {
+  set bank [$inst getBBox]
+  foreach box $soft {
+    lassign $box x0 y0 x1 y1
+    if {$y0 != [$bank yMin] || $y1 != [$bank yMax]} {
+      continue
+    }
+    if {($index % 2 == 0 && $x1 == [$bank xMin]) || ($index % 2 == 1 && $x0 == [$bank xMax])} {
+      incr backs
+      break
+    }
+  }
+  incr index
+}
+verdict bank_backs [expr {$backs == 4}] "$backs of 4 factor banks with a soft blockage behind their back edge"
 
 # ------------------------------------------------------------------
 # Pins

@@ -165,52 +165,63 @@ foreach {west east} [concat $channel_banks $factor_banks] {
   $channel setSoft
 }
 
-# Backs of the factor banks: a soft blockage beside each factor bank's
-# back edge, over the bank's height, out to the next bank, the west edge
-# or the notch. The placer put read-bus loads there (eco-4: the AND gates
-# of factor bank 0's rd_out[106] 21 um west of its pins, across the
-# macro, so that the route ran around it, 4.59 times the Manhattan
-# distance). Without logic behind the banks the loads sit south of them,
-# where the channels open.
-set backs {}
-foreach {west east} $factor_banks {
-  lappend backs [[$block findInst $west] getBBox] west
-  lappend backs [[$block findInst $east] getBBox] east
-}
-set back_edges {}
-foreach {box side} $backs {
-  lappend back_edges [list $side [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
-}
-set xs {}
-foreach edge $back_edges {
-  lappend xs [lindex $edge 1] [lindex $edge 2]
-}
-foreach edge $back_edges {
-  lassign $edge side x_min x_max y_min y_max
-  if {$side eq "west"} {
-    set limit 0
-    foreach x $xs {
-      if {$x < $x_min && $x > $limit} {
-        set limit $x
-      }
+# Backs of the banks: a soft blockage beside each bank's back edge, over
+# the bank's height, out to the next bank, or for the first bank of a
+# row out to the row's start: the west edge for the factor banks, the
+# corner quadrant (x = W/2) for the channel banks. The placer put
+# read-bus loads there (flowA: 221 and 224 of the 256 loads of factor
+# banks 0 and 2, 39 and 28 of the 48 of channel banks 0 and 2; eco-4:
+# factor bank 0's rd_out[106] routed 4.59 times its Manhattan distance
+# round the macro), where half-perimeter wire length sees a short
+# distance and the route must go round the macro. Without logic behind
+# the banks the loads sit beyond the ends of the pin channels, as the
+# plan has the buses run.
+proc bank_backs {banks low high} {
+  global block dbu
+  set edges {}
+  set xs {}
+  foreach {west east} $banks {
+    foreach {name side} [list $west west $east east] {
+      set box [[$block findInst $name] getBBox]
+      lappend edges [list $side [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      lappend xs [$box xMin] [$box xMax]
     }
-    set region [list $limit $y_min $x_min $y_max]
-  } else {
-    set limit [um $half_w]
-    foreach x $xs {
-      if {$x > $x_max && $x < $limit} {
-        set limit $x
-      }
-    }
-    set region [list $x_max $y_min $limit $y_max]
   }
-  if {[lindex $region 2] > [lindex $region 0]} {
-    set back [odb::dbBlockage_create $block {*}$region]
-    $back setSoft
-    puts [format "soft blockage behind a factor bank: %.3f %.3f %.3f %.3f um" \
-      {*}[lmap v $region {expr {$v / double($dbu)}}]]
+  foreach edge $edges {
+    lassign $edge side x_min x_max y_min y_max
+    if {$side eq "west"} {
+      set limit $low
+      foreach x $xs {
+        if {$x < $x_min && $x > $limit} {
+          set limit $x
+        }
+      }
+      set region [list $limit $y_min $x_min $y_max]
+    } else {
+      # The last bank of a row faces the notch or the east edge with its
+      # back, where no consumer sits; blocking that stretch pushed a
+      # factor-bank register into the notch (DPL-0036 on a trial).
+      set limit $high
+      foreach x $xs {
+        if {$x > $x_max && $x < $limit} {
+          set limit $x
+        }
+      }
+      if {$limit == $high} {
+        continue
+      }
+      set region [list $x_max $y_min $limit $y_max]
+    }
+    if {[lindex $region 2] > [lindex $region 0]} {
+      set back [odb::dbBlockage_create $block {*}$region]
+      $back setSoft
+      puts [format "soft blockage behind a bank: %.3f %.3f %.3f %.3f um" \
+        {*}[lmap v $region {expr {$v / double($dbu)}}]]
+    }
   }
 }
+bank_backs $factor_banks 0 [um $half_w]
+bank_backs $channel_banks [um $half_w] [um $width]
 
 # ------------------------------------------------------------------
 # Taps

@@ -257,23 +257,35 @@ foreach banks [list $channel_banks $factor_banks] {
 }
 verdict channels [expr {$channels == 4}] "$channels of 4 pin channels under a soft blockage"
 
+# A bank whose back edge lies on the die's edge has no room behind it,
+# and the last bank of a row faces the notch or the east edge
 set backs 0
-set index 0
-foreach inst $factor_banks {
-  set bank [$inst getBBox]
-  foreach box $soft {
-    lassign $box x0 y0 x1 y1
-    if {$y0 != [$bank yMin] || $y1 != [$bank yMax]} {
-      continue
+set open_backs {}
+foreach banks [list $channel_banks $factor_banks] {
+  set index 0
+  foreach inst $banks {
+    set bank [$inst getBBox]
+    set edge_x [expr {$index % 2 == 0 ? [$bank xMin] : [$bank xMax]}]
+    set covered [expr {$edge_x <= [um 1] || $inst eq [lindex $banks end]}]
+    foreach box $soft {
+      lassign $box x0 y0 x1 y1
+      if {$y0 != [$bank yMin] || $y1 != [$bank yMax]} {
+        continue
+      }
+      if {($index % 2 == 0 && $x1 == [$bank xMin]) || ($index % 2 == 1 && $x0 == [$bank xMax])} {
+        set covered 1
+        break
+      }
     }
-    if {($index % 2 == 0 && $x1 == [$bank xMin]) || ($index % 2 == 1 && $x0 == [$bank xMax])} {
+    if {$covered} {
       incr backs
-      break
+    } else {
+      lappend open_backs [$inst getName]
     }
+    incr index
   }
-  incr index
 }
-verdict bank_backs [expr {$backs == 4}] "$backs of 4 factor banks with a soft blockage behind their back edge"
+verdict bank_backs [expr {$backs == 8}] "$backs of 8 banks with a soft blockage behind their back edge $open_backs"
 
 # ------------------------------------------------------------------
 # Pins

@@ -39,6 +39,12 @@ with status 1 and printed the line below.
    * - feed_points.tcl
      - floorplan database, before the grid
      - Error: the database has no VDD net
+   * - check_floorplan.tcl (bank backs)
+     - placed database of run route-3 (build/rtlfix/flowA), laid out
+       before the floorplan had soft blockages behind the banks (the
+       check of commit 4931938)
+     - CHECK FAIL  bank_backs: 2 of 8 banks with a soft blockage behind
+       their back edge ... ; CHECK floorplan: 1 checks failed
    * - congestion_picture.py
      - DEF with a die and no nets
      - FAIL congestion_picture: ... holds no routed signal wire on M2-M3-M4-M5-M6-M7

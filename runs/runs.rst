@@ -181,6 +181,16 @@ that decided something have a record of their own below the table.
      - not read (stopped in hold repair)
      - none reported
      - not routed
+   * - route-4
+     - a47a775, floorplan of 4931938 (soft blockages behind the banks)
+     - placement, clock tree (in repair at this commit)
+     - 108,022 placed
+     - 13,533 (netlist)
+     - -66.5 (ideal clocks, SS)
+     - -2.23
+     - -11.5 (FF, ideal clocks)
+     - not reached
+     - not routed
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -215,5 +225,6 @@ Records:
 - :doc:`eco_3`
 - :doc:`eco_4`
 - :doc:`route_3`
+- :doc:`route_4`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

@@ -1,0 +1,141 @@
+..
+   ------------------------------------------------------------------
+   route_4.rst : soft blockages behind the banks
+   ------------------------------------------------------------------
+
+=====================================================
+Run route-4: nothing behind the banks
+=====================================================
+
+Route-4 lays out the RTL of route-3 (commit a47a775) with the floorplan
+of commit 4931938, in an empty build folder (build/busfix/flowE on the
+build machine), reusing route-3's synthesis (same RTL, settings and
+script, so the same stamp and netlist)::
+
+   make BUILD=<flowE> THREADS=3  place
+   make BUILD=<flowE> THREADS=10 <flowE>/7_1_groute.odb
+
+1 Why
+=====
+
+Two findings point at the same place. On eco-4, factor bank 0's read
+bus routed 4.59 times its Manhattan distance (check_bus_length), and on
+route-3 the clock leaf of lane F's select registers took 160 ps more at
+global route than the registers it feeds (runs/route_3.rst). Both come
+from logic that the placer put behind a bank, on the side away from its
+pins, where half-perimeter wire length sees a short distance while the
+route has to go round the macro (M1 to M4 are blocked over the
+fakerams). On route-3's placement these read-bus loads lay behind a
+bank, counted from the macro's back edge within its height:
+
+.. list-table:: Read-bus loads behind their bank after placement
+   :header-rows: 1
+
+   * - Bank
+     - Orientation
+     - Loads
+     - Behind, route-3
+     - Behind, trial D
+     - Behind, route-4
+   * - channel bank 0
+     - MY
+     - 48
+     - 39
+     - 31
+     - 10
+   * - channel bank 1
+     - R0
+     - 48
+     - 0
+     - 0
+     - 0
+   * - channel bank 2
+     - MY
+     - 48
+     - 28
+     - 0
+     - 0
+   * - channel bank 3
+     - R0
+     - 48
+     - 0
+     - 0
+     - 0
+   * - factor bank 0
+     - MY
+     - 256
+     - 221
+     - 0
+     - 0
+   * - factor bank 1
+     - R0
+     - 256
+     - 0
+     - 0
+     - 62
+   * - factor bank 2
+     - MY
+     - 256
+     - 224
+     - 0
+     - 0
+   * - factor bank 3
+     - R0
+     - 256
+     - 0
+     - 0
+     - 62
+
+The counts come from a short OpenROAD query run by hand on each
+5_place.odb (read-data nets of each macro followed through buffers;
+a load is behind when it lies within the macro's height beyond its back
+edge). The query is not part of the repository; check_bus_length.tcl
+judges the routed result.
+
+2 Floorplan change
+==================
+
+Trial D (commit 433e652, build/busfix/flowD) put a soft blockage behind
+each factor bank, out to the next bank, the west edge or the notch: no
+factor-bank load was left behind a bank, and placed setup read -63.3 ps
+at SS (route-3: -32.5). The same with the channel banks added stopped
+the placement: a factor bank 3 register was left in the notch
+(DPL-0036), the blocked area behind bank 3 and the channel banks having
+pushed it there. Commit 4931938 therefore blocks the back of each row's
+first bank out to the row's start (the west edge for the factor banks,
+the corner quadrant at x = W/2 for the channel banks) and each gap
+between two pairs, and leaves the stretch behind each row's last bank
+open. check_floorplan.tcl counts the eight banks' backs (the last bank
+of a row counts as covered); on route-3's placement it fails that item
+(runs/own_checks.rst).
+
+3 Results so far
+================
+
+.. list-table:: Route-4 by stage (flow's own timing at SS and FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+     - Notes
+   * - 5_place
+     - -66.5
+     - -2,232.2
+     - +10.9 / -11.5
+     - 108,022 cells, 46.5% of the L; check_floorplan passes every
+       item; worst endpoints in the forward substitution accumulators
+   * - 6_cts, after the tree
+     - -144.4
+     - -42,906.9
+     - -130.8 / -84.7
+     - core_clk register latency 262 to 641 ps at SS
+
+At this record's commit the clock-tree stage was still repairing.
+Route-3's tree had the same shape (about 480 to 650 ps at most
+registers, gated branches earlier), so the tree itself is the next thing
+to look at: a probe of route-3's placement built the tree again and
+read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and
+95th percentile) with placement wires and 521 / 594 / 661 ps with
+global-route wires.

@@ -137,5 +137,10 @@ Route-3's tree had the same shape (about 480 to 650 ps at most
 registers, gated branches earlier), so the tree itself is the next thing
 to look at: a probe of route-3's placement built the tree again and
 read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and
-95th percentile) with placement wires and 521 / 594 / 661 ps with
-global-route wires.
+95th percentile; 649 ps at most) with placement wires and
+521 / 594 / 661 ps (715 at most) with global-route wires. The same probe
+with the clock nets on M5 to M7 instead of M4 to M7, so that they pass
+over the macros, and clock_tree_synthesis -balance_levels built the
+same tree (identical slack with placement wires) and read 517 / 598 /
+682 ps (774 at most) at global route, so neither helps. The probes ran
+from a scratch script outside the repository on route-3's 5_place.odb.

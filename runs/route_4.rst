@@ -142,5 +142,6 @@ read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and
 with the clock nets on M5 to M7 instead of M4 to M7, so that they pass
 over the macros, and clock_tree_synthesis -balance_levels built the
 same tree (identical slack with placement wires) and read 517 / 598 /
-682 ps (774 at most) at global route, so neither helps. The probes ran
+682 ps (774 at most) at global route: the two changes together did not
+help, and they were not tried apart. The probes ran
 from a scratch script outside the repository on route-3's 5_place.odb.

@@ -13,7 +13,7 @@ build machine), reusing route-3's synthesis (same RTL, settings and
 script, so the same stamp and netlist)::
 
    make BUILD=<flowE> THREADS=3  place
-   make BUILD=<flowE> THREADS=10 <flowE>/7_1_groute.odb
+   make BUILD=<flowE> THREADS=10 <flowE>/7_1_groute.odb   # running
 
 1 Why
 =====
@@ -131,9 +131,16 @@ of a row counts as covered); on route-3's placement it fails that item
      - -42,906.9
      - -130.8 / -84.7
      - core_clk register latency 262 to 641 ps at SS
+   * - 6_cts, after repair
+     - -27.9
+     - -336.4
+     - +20.8 / -50.7
+     - 11,631 hold buffers; RSZ-0062 (setup not all repaired); FF hold
+       TNS -6,005.4 ps (route-3 at this point: -15.4 setup, -65.3 / -47.4
+       hold with 725 buffers)
 
-At this record's commit the clock-tree stage was still repairing.
-Route-3's tree had the same shape (about 480 to 650 ps at most
+At this record's commit the shift-mode part of the clock-tree stage,
+the repair stage and global routing were still to run. Route-3's tree had the same shape (about 480 to 650 ps at most
 registers, gated branches earlier), so the tree itself is the next thing
 to look at: a probe of route-3's placement built the tree again and
 read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and

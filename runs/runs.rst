@@ -183,12 +183,12 @@ that decided something have a record of their own below the table.
      - not routed
    * - route-4
      - a47a775, floorplan of 4931938 (soft blockages behind the banks)
-     - placement, clock tree (in repair at this commit)
+     - placement, clock tree and its repair
      - 108,022 placed
      - 13,533 (netlist)
-     - -66.5 (ideal clocks, SS)
-     - -2.23
-     - -11.5 (FF, ideal clocks)
+     - -27.9 (flow, SS, after the tree's repair; -66.5 placed)
+     - -0.34
+     - -50.7 (flow, FF, after the tree's repair)
      - not reached
      - not routed
 

@@ -57,7 +57,7 @@ before the current RTL; the outline row is the current RTL's.
 | Slew | 320 ps at SS (Liberty limit) | worst 310.3 ps | signoff electrical, eco-4 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
 | Function | bit-exact to the model | 10 of 10 bench runs pass on the current RTL; gate simulation passed on eco-4's synthesized and routed netlists (RTL of 754baff) | bench; gatesim, eco-4 10_final |
-| Coverage | 90% of lines and branches | 98.6% of lines, 98.2% of branches | coverage |
+| Coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | coverage, current RTL |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (see below) | equiv, rtl |
 | Crossings | every crossing by a listed scheme | passes | crossings, eco-4 10_final |
@@ -144,8 +144,7 @@ Open:
   each bank's back edge, out to the next bank or to the row's start.
   On route-4's placement no load lies behind factor banks 0 and 2 or
   channel banks 1 to 3, 10 lie behind channel bank 0 and 62 behind
-  each of factor banks 1 and 3 (in the next pair's channel and between
-  factor bank 3 and the notch). Route-4 is not routed yet, so
+  each of factor banks 1 and 3. Route-4 is not routed yet, so
   check_bus_length has not run on it.
 - rtl: on eco-4, 384 of 13,487 registers of the netlist differ from the
   RTL of 754baff from matching random states, because synthesis merged

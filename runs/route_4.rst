@@ -150,5 +150,17 @@ with the clock nets on M5 to M7 instead of M4 to M7, so that they pass
 over the macros, and clock_tree_synthesis -balance_levels built the
 same tree (identical slack with placement wires) and read 517 / 598 /
 682 ps (774 at most) at global route: the two changes together did not
-help, and they were not tried apart. The probes ran
-from a scratch script outside the repository on route-3's 5_place.odb.
+help, and they were not tried apart. Two more probes changed one thing
+each: sink clusters of at most 10 sinks and 30 um read 476 / 549 / 610
+(653) ps with placement wires and 500 / 583 / 649 (679) ps at global
+route, about the same; the platform's clock wire model (51 ohm/um) in
+place of M5's read 567 / 621 / 700 (746) and 534 / 635 / 712 (761) ps,
+later and wider. The probes ran from a scratch script outside the
+repository on route-3's 5_place.odb.
+
+The worst path after the tree's repair on route-4 shows the same shape:
+lane F's param_db register launches at 638 ps, the difference register
+that it feeds, behind the lane's clock gate, captures at 444 ps, and the
+data path itself takes about 810 ps. The gated branches of the blend
+pipelines come out about 150 to 200 ps earlier than the free registers
+around them.

@@ -13,7 +13,7 @@ build machine), reusing route-3's synthesis (same RTL, settings and
 script, so the same stamp and netlist)::
 
    make BUILD=<flowE> THREADS=3  place
-   make BUILD=<flowE> THREADS=10 <flowE>/7_1_groute.odb   # running
+   make BUILD=<flowE> THREADS=10 <flowE>/7_1_groute.odb   # stopped, see 3
 
 1 Why
 =====
@@ -139,8 +139,37 @@ of a row counts as covered); on route-3's placement it fails that item
        TNS -6,005.4 ps (route-3 at this point: -15.4 setup, -65.3 / -47.4
        hold with 725 buffers)
 
-At this record's commit the shift-mode part of the clock-tree stage,
-the repair stage and global routing were still to run. Route-3's tree had the same shape (about 480 to 650 ps at most
+   * - 6_cts, shift mode
+     - +32.0
+     - 0
+     - +21.1 / +9.4
+     - after its hold repair
+   * - 6_3_fix, after
+     - -21.3
+     - -147.9
+     - +21.1 / +9.9
+     - setup not all repaired with placement wires
+   * - 7_1_groute, before repair
+     - -167.7
+     - -30,451.6
+     - +6.7 / -36.0
+     -
+   * - 7_1_groute, after repair
+     - -57.4
+     - -566.2
+     - +10.0 (FF, hold repair's own figure)
+     - 21 endpoints left, the worst in the Gram array's products
+       (anchors.gram.element[0].unit.product_real[24]); lane F's blend
+       is no longer among them (route-3: -125.8 ps there)
+
+The global route that follows the repairs (global_route -end_incremental)
+then stopped with GRT-0116 (global routing finished with congestion), so
+the stage wrote no 7_1_groute database. The first global route of the
+stage had finished without that error. Route-4 has 11,631 hold buffers
+from the tree's repair (route-3: 725 there, 1,331 more in shift mode)
+and less room, with about 6,000 um2 under soft blockages. A probe of the
+same stage that lets the last global route finish with congestion and
+writes its congestion report ran after this record. Route-3's tree had the same shape (about 480 to 650 ps at most
 registers, gated branches earlier), so the tree itself is the next thing
 to look at: a probe of route-3's placement built the tree again and
 read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and
@@ -164,3 +193,18 @@ that it feeds, behind the lane's clock gate, captures at 444 ps, and the
 data path itself takes about 810 ps. The gated branches of the blend
 pipelines come out about 150 to 200 ps earlier than the free registers
 around them.
+
+4 Balancing the gated branches (tried, not on main)
+====================================================
+
+A step of the repair stage that added delay buffers ahead of the clock
+gates of early branches (more than 30 ps before the mean of all
+registers) and moved the gates of late branches up the tree was tried on
+route-4's tree (branch branch-balance, commits 8101deb and 9ef5ddd). It
+moved 177 gate levels and added 24 buffers, but the branch means still
+ranged from 500 to 650 ps at SS (mean of all registers 563.0 ps, from
+551.7), because the moved gates load the nets above them, and the stage
+ended at -15.4 ps (TNS -238.9 ps) against -21.3 ps (TNS -147.9 ps)
+without it. The branch means came from a scratch query outside the
+repository (arrival at each register clock pin, grouped by the nearest
+clock gate above it).

@@ -183,13 +183,13 @@ that decided something have a record of their own below the table.
      - not routed
    * - route-4
      - a47a775, floorplan of 4931938 (soft blockages behind the banks)
-     - placement, clock tree and its repair
+     - global route and repair; the last global route stopped with GRT-0116
      - 108,022 placed
      - 13,533 (netlist)
-     - -27.9 (flow, SS, after the tree's repair; -66.5 placed)
-     - -0.34
-     - -50.7 (flow, FF, after the tree's repair)
-     - not reached
+     - -57.4 (flow, SS, global route, after setup repair)
+     - -0.57
+     - +10.0 (flow, FF, hold repair at global route)
+     - congestion after repair (GRT-0116)
      - not routed
 
 From place-5 on, the outline is derived from the netlist at each clean

@@ -29,9 +29,10 @@ Route-3 took it through global routing from an empty build folder and
 stopped there with setup at -125.8 ps, from a clock leaf behind factor
 bank 0 (runs/route_3.rst). Route-4 adds soft blockages behind the
 banks' back edges, which keep that leaf and the read-bus loads out of
-the strip; at this commit it is through the clock tree (setup -27.9 ps
-at SS and hold -50.7 ps at FF after repair, before global routing;
-runs/route_4.rst). The flow now routes once in detail:
+the strip. It reached global routing: after repair there, setup read
+-57.4 ps at SS (21 endpoints, the worst in the Gram array), but the
+global route after the repairs ended in congestion (GRT-0116), so it
+wrote no database (runs/route_4.rst). The flow now routes once in detail:
 the repairs that the ECO stage found on routed layouts run ahead of
 routing, and only flavour swaps, which change no wire, follow the route.
 

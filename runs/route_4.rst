@@ -168,8 +168,16 @@ the stage wrote no 7_1_groute database. The first global route of the
 stage had finished without that error. Route-4 has 11,631 hold buffers
 from the tree's repair (route-3: 725 there, 1,331 more in shift mode)
 and less room, with about 6,000 um2 under soft blockages. A probe of the
-same stage that lets the last global route finish with congestion and
-writes its congestion report ran after this record. Route-3's tree had the same shape (about 480 to 650 ps at most
+same stage from a scratch copy of route.tcl outside the repository, with
+-allow_congestion on that last global route, finished with a warning
+(GRT-0115) and wrote its database (build/busfix/probeG; no congestion
+report came out of the incremental call). Its slack with those routes:
+setup -60.5 ps at SS (TNS -655.6 ps) and hold -2.3 ps at FF. The worst
+endpoints are the Gram array's product registers (-60.5, -57.5, -48.5,
+-45.8 ps) and the lanes' difference registers (-45.5 to -28.7 ps). The
+worst path starts at anchors.gram.anchor_regularization[0], behind clock
+gate _183650_, whose clock arrives at 664.6 ps at SS: again a late gated
+branch launching into an earlier one. Route-3's tree had the same shape (about 480 to 650 ps at most
 registers, gated branches earlier), so the tree itself is the next thing
 to look at: a probe of route-3's placement built the tree again and
 read the register latencies at SS as 481 / 551 / 607 ps (5th, 50th and

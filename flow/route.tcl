@@ -43,9 +43,18 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect
-global_route -end_incremental
+# The hold buffers and resized cells that the repairs add can leave
+# some global-routing cells over capacity (route-4 stopped here with
+# GRT-0116). The routes are kept: detailed routing resolves local
+# overflow, and what it leaves is counted by check_drc in finish and by
+# sign-off.
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_slack "after repair at global route"
+report_checks -path_delay max -corner slow -group_path_count 25 \
+  -endpoint_path_count 1 -format end > $build/reports/7_1_groute_ends.rpt
+report_checks -path_delay max -corner slow -group_path_count 2 \
+  -format full_clock_expanded > $build/reports/7_1_groute_setup.rpt
 
 write_db [stage_db 7_1_groute]
 

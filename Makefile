@@ -267,8 +267,18 @@ own-checks: $(FINAL).odb
 	$(MAKE) --no-print-directory feed-points 2>&1 | tee $(LOGS)/feed_points.log || status=1; \
 	exit $$status
 
+# Hand-off views: a Liberty timing view at each corner, each written in
+# a session of its own, and the abstract LEF (flow/handoff.tcl)
+.PHONY: views
+views: $(FINAL).odb
+	VIEW_STAGE=10_final VIEW_CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
+	VIEW_STAGE=10_final VIEW_CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
+	python3 scripts/check_views.py $(BUILD)/cholesky_precoder_slow.lib \
+	  $(BUILD)/cholesky_precoder_fast.lib $(BUILD)/cholesky_precoder.lef 2>&1 | tee $(LOGS)/check_views.log
+
 signoff: $(FINAL).odb
 	@status=0; \
+	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=10_final --out build/signoff || status=1; \
 	exit $$status

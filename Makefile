@@ -227,7 +227,7 @@ test-vectors:
 	diff build/vectors/rtl/rsqrt_table.v rtl/rsqrt_table.v
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 12 --out build/signoff_function
 
 four-state:
 	scripts/four_state_sim.sh

@@ -167,7 +167,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash
 	rm -f $@
 	$(call stage,9_eco,flow/eco_route.tcl)
 
-$(BUILD)/10_final.hash: $(BUILD)/9_eco.odb FORCE
+$(BUILD)/10_final.hash: $(BUILD)/$(VT_FROM).odb FORCE
 	$(call stamp,$(VT_INPUTS),$(VT_FROM))
 $(BUILD)/10_final.odb: $(BUILD)/10_final.hash
 	rm -f $@

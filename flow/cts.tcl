@@ -23,8 +23,11 @@ set_wire_rc -clock -layer $cts_wire_layer
 # that feeds the clock gates, ahead of the registers. The macros need
 # 50 ps of hold, and an early clock gives their inputs that margin.
 
+# The builder's own latency balancing (delay buffers ahead of gates'
+# branches) is left out: clock_balance.tcl balances the branches from
+# timed arrivals instead (see there).
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 
 # ------------------------------------------------------------------
 # Timing repair
@@ -34,6 +37,12 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 
 set ::clock_tree_built 1
 read_sdc $project/constraints/func.sdc
+
+source $project/flow/clock_balance.tcl
+balance_clock 25.0
+# the mean clock arrival moved, and the port budgets with it
+read_sdc $project/constraints/func.sdc
+
 estimate_parasitics -placement
 report_clock_skew > $build/reports/6_cts_skew.rpt
 report_clock_latency -clock [all_clocks] > $build/reports/6_cts_latency.rpt

@@ -1,0 +1,157 @@
+..
+   ------------------------------------------------------------------
+   route_5.rst : clock branches balanced from timed arrivals
+   ------------------------------------------------------------------
+
+=====================================================
+Run route-5: the tree balanced by flow/clock_balance.tcl
+=====================================================
+
+Route-5 takes route-4's placement (same RTL, commit a47a775, and
+floorplan, commit 4931938; build/clkbal/flowF on the build machine,
+stages 1 to 5 copied from route-4's folder, whose inputs are identical)
+and builds the clock tree again with the balancing step of branch
+clock-balance::
+
+   make BUILD=<flowF> THREADS=3 <flowF>/7_1_groute.odb
+
+It ran at three threads beside route-4's detailed route.
+
+1 Why
+=====
+
+Route-4's worst paths after the tree, after its repair and at global
+route all ran from a late gated branch into an earlier one
+(runs/route_4.rst, section 3). Probes of the tree on route-4's placement
+(scratch script outside the repository; placement wires, SS) gave the
+registers' clock arrivals, grouped by the clock gate above them:
+
+.. list-table:: Branch means on route-4's placement (ps, SS)
+   :header-rows: 1
+
+   * - Tree
+     - Delay buffers
+     - Gate branches p10 / p50 / p90 / max
+     - Free registers (mean)
+     - Setup WNS / TNS after the tree
+     - Hold WNS / TNS at SS after the tree
+   * - builder's latency balancing (route-4)
+     - 73
+     - 533 / 588 / 622 / 641
+     - 564
+     - -144.4 / -42,906.9
+     - -130.8 / -111,707.1
+   * - -no_insertion_delay
+     - 0
+     - 445 / 463 / 482 / 595
+     - 376
+     - -205.5 / -120,451.3
+     - -205.0 / -114,177.7
+   * - -no_insertion_delay and clock_balance.tcl
+     - 814
+     - 576 / 587 / 595 / 644
+     - in the register spread below
+     - -105.9 / -19,803.7
+     - -67.8 / -26,416.0
+
+Without the builder's delay buffers the branches line up by their size
+(16 registers at 441 ps, 64 at about 481, 256 at 525, the Gram
+elements' 1,343 at 543 and 552, the largest gate's 1,888 at 595), and
+the free registers come 100 ps before the gated ones. The builder's own
+balancing (CTS-0033, 72 delay buffers on core_clk) overshoots: the
+worst path at route-4's global route starts behind four of its delay
+buffers. clock_tree_synthesis -delay_buffer_derate 0 left those 72
+buffers in place (it governs another step).
+
+2 The step
+==========
+
+flow/clock_balance.tcl runs after clock_tree_synthesis
+-no_insertion_delay in cts.tcl. Each sink of core_clk's tree has a
+wanted arrival (a register its own, a clock gate the mean of its
+registers, an SRAM its own plus 100 ps so that the macros stay ahead of
+the registers, finding R7). The target is the latest mean of a gate of
+8 registers or more (595.0 ps here). Walking down from the root, each
+buffer or gate input whose sinks all lie a step (25 ps) or more before
+the target, less the delay already added above it, gets a chain of
+BUFx4 buffers; registers that share a net with an earlier sink (an SRAM,
+mostly) get a chain of their own that ends in a BUFx12. Chains are
+rounded down and the walk runs again on the legalized result, three
+rounds at most.
+
+On route-5: 795 buffers in the first round, 18 in the second, 1 in the
+third. The core_clk register arrivals at SS (placement wires) then read
+566.6 / 575.7 / 588.9 / 600.7 / 647.3 ps (min, p5, p50, p95, max),
+against 352.0 / 373.3 / 479.5 / 597.6 / 606.8 before the step. On
+route-4's tree the probe read 504 / 545 / 621 / 641 ps (p5, p50, p95,
+max, cfg_clk's registers included).
+
+3 Results so far
+================
+
+.. list-table:: Route-5 by stage (flow's own timing at SS and FF)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS (ps)
+     - Setup TNS SS (ps)
+     - Hold WNS SS / FF (ps)
+     - Notes
+   * - 6_cts, after the tree
+     - -105.9
+     - -19,693.8
+     - -67.8 / -68.3
+     - route-4: -144.4, -42,906.9, -130.8 / -84.7
+   * - 6_cts, after repair
+     - -9.9
+     - -88.4
+     - +13.6 / +0.5
+     - 8,002 hold buffers (route-4: 11,631), worst hold before repair at
+       factor bank 0's write data (wd_in)
+   * - 6_cts, shift mode
+     - +17.3
+     - 0
+     - +13.6 / +10.0
+     - 22 hold buffers (route-4: 1,331)
+   * - 6_3_fix, after
+     - -7.9
+     - -42.3
+     - +13.6 / +10.0
+     - route-4: -21.3, -147.9
+   * - 7_1_groute, before repair
+     - -190.6
+     - -20,326.6
+     - -100.5 / -94.8
+     - route-4: -167.7, -30,451.6, +6.7 / -36.0; the same worst endpoint
+       (anchors.factor.lane.real_subtract.a[16])
+   * - 7_1_groute, after repair
+     - -30.0
+     - -405.7
+     - +10.0 / +7.8
+     - no congestion left (route-4 stopped with GRT-0116 here, and its
+       probe with -allow_congestion read -60.5 ps); 27 endpoints under
+       zero after the setup repair, 3 hold buffers
+
+At global route the worst endpoints are the back substitution's
+accumulators (-30.0 to -25.9 ps), factor entries' below-diagonal values
+(-26.6 to -15.4 ps) and the Gram products (-17.5 ps). The worst path
+launches behind gate _183663_, the largest branch (1,888 registers), at
+662.1 ps at SS, and captures behind gate _183633_ at 573.8 ps (early
+derate, 36.3 ps given back for the common path); its data path takes
+920 ps through 26 cells. The largest branch, which sets the target, came
+out 67 ps later at global route than with placement wires, more than
+the others: the balance holds only as well as the placement estimate of
+the branches' wires.
+
+4 Next
+======
+
+- Route route-5 in detail (flow/route_detail.tcl, about 3 hours at 12
+  threads), then finish, flavour swaps and sign-off.
+- A balancing round with global-route wires would take the rest of the
+  spread out; new buffers at that point need their routes, and earlier
+  attempts to change the clock nets inside an incremental global route
+  stopped repair_timing with EST-0104 (runs/route_3.rst).
+- The largest branch sets the target and with it the insertion delay
+  (about 600 ps at SS): hanging its gate higher in the tree, or splitting
+  its registers over more leaf levels, would lower both.

@@ -191,6 +191,16 @@ that decided something have a record of their own below the table.
      - +10.0 (flow, FF, hold repair at global route)
      - congestion after repair (GRT-0116)
      - not routed
+   * - route-5
+     - a47a775, route-4's placement, tree of flow/clock_balance.tcl (branch clock-balance, 03eb449)
+     - clock tree, repair and global route (7_1_groute)
+     - 108,022 placed before the tree
+     - 13,533 (netlist)
+     - -30.0 (flow, SS, global route, after setup repair)
+     - -0.41
+     - +7.8 (flow, FF, global route)
+     - none (no congestion warning)
+     - not routed
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -226,5 +236,6 @@ Records:
 - :doc:`eco_4`
 - :doc:`route_3`
 - :doc:`route_4`
+- :doc:`route_5`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

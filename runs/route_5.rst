@@ -143,6 +143,39 @@ out 67 ps later at global route than with placement wires, more than
 the others: the balance holds only as well as the placement estimate of
 the branches' wires.
 
+Where the hold buffers of the tree's repair went (6_1_cts.odb, counted
+by a scratch query outside the repository: each buffer named hold* by
+its load):
+
+.. list-table:: Hold buffers after the tree's repair, by what they drive
+   :header-rows: 1
+
+   * - Load
+     - Route-4
+     - Route-5
+   * - another hold buffer (chains)
+     - 6,902
+     - 2,265
+   * - a scan flop's scan input (SI)
+     - 4,140
+     - 4,315
+   * - a flop's data or a gate input
+     - 2,825
+     - 1,218
+   * - an SRAM input
+     - 565
+     - 204
+   * - in all
+     - 14,432
+     - 8,002
+
+The balanced tree took out most chains and most data-input buffers. The
+scan inputs stay: the stitched chains join neighbouring flops, which
+often hang on different leaves, and a scan input's hold is checked in
+the functional mode too (the flops' Liberty holds SI's check whatever
+the scan enable). Stitching each chain leaf by leaf would leave most of
+those paths on one leaf.
+
 4 Next
 ======
 

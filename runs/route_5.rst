@@ -169,7 +169,10 @@ its load):
      - 14,432
      - 8,002
 
-The balanced tree took out most chains and most data-input buffers. The
+On route-5 the count equals the repair's own (RSZ-0032, 8,002). On
+route-4 the repair reported 11,631 inserted while its 6_1_cts.odb holds
+14,432 instances named hold* and its 5_place.odb none; the difference
+was not traced. The balanced tree took out most chains and most data-input buffers. The
 scan inputs stay: the stitched chains join neighbouring flops, which
 often hang on different leaves, and a scan input's hold is checked in
 the functional mode too (the flops' Liberty holds SI's check whatever

@@ -184,10 +184,18 @@ those paths on one leaf.
 
 - Route route-5 in detail (flow/route_detail.tcl, about 3 hours at 12
   threads), then finish, flavour swaps and sign-off.
-- A balancing round with global-route wires would take the rest of the
-  spread out; new buffers at that point need their routes, and earlier
-  attempts to change the clock nets inside an incremental global route
-  stopped repair_timing with EST-0104 (runs/route_3.rst).
+- A balancing round with global-route wires was probed once (scratch
+  script outside the repository, from route-5's 6_3_fix.odb: global
+  route, one round of the walk, legalization, global route again). With
+  global-route wires the register arrivals read 635.0 / 645.9 / 660.0 /
+  685.3 / 773.2 ps (min, p5, p50, p95, max) and the latest gate branch
+  of 8 registers or more 717.3 ps; 91 buffers towards that target gave
+  661.7 / 667.7 / 688.2 / 701.1 / 745.4 ps, but the slack before repair
+  read -236.5 ps (TNS -61,419.7 ps) against -190.6 (-20,326.6), with
+  the constraints not read again for the later mean arrival and the
+  whole design routed globally a second time. Not pursued in this run;
+  a target below the latest branch (a percentile) and reading the
+  constraints again would be the next probe.
 - The largest branch sets the target and with it the insertion delay
   (about 600 ps at SS): hanging its gate higher in the tree, or splitting
   its registers over more leaf levels, would lower both.

@@ -111,6 +111,10 @@ proc reach {net} {
   return $found
 }
 
+# A chain longer than the design has instances loops; the count is
+# taken once, since listing every instance at each step took the trace
+# over 45 minutes at 122,000 instances
+set instance_count [llength [$block getInsts]]
 set trace [open $::env(TRACE) w]
 for {set chain 0} {$chain < 8} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -134,7 +138,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$what eq "port"} {
       break
     }
-    if {[llength $flops] + $latches > [llength [$block getInsts]]} {
+    if {[llength $flops] + $latches > $instance_count} {
       puts "TRACE chain $chain loops"
       exit 1
     }

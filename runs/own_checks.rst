@@ -51,6 +51,13 @@ with status 1 and printed the line below.
    * - merged_sign_bits.sh
      - its --bad option: sum bit 35 against bit 32 (commit after c248518)
      - SAT proof finished - model found: FAIL! ... FAIL merged_sign_bits
+   * - check_views.py
+     - eco-4's slow Liberty view given as the fast one (commit 8842cef)
+     - VIEWS FAIL: sym_out_valid from core_clk (rising_edge, cell_rise): fast 995.05 not below 95% of slow 995.05 ... VIEWS FAIL: 22 findings
+   * - check_views.py (notch)
+     - the abstract LEF as write_abstract_lef writes it, before clipping
+       to the L (eco-4, commit 8842cef)
+     - VIEWS FAIL: obstruction in the notch: ... 273 more obstructions in the notch ... VIEWS FAIL: 11 findings
 
 check_bus_length.tcl first summed every branch of a bit's nets; it
 now follows the routed path from the macro pin to the farthest load,

@@ -216,3 +216,126 @@ ended at -15.4 ps (TNS -238.9 ps) against -21.3 ps (TNS -147.9 ps)
 without it. The branch means came from a scratch query outside the
 repository (arrival at each register clock pin, grouped by the nearest
 clock gate above it).
+
+5 Routed (7_route to 10_final)
+==============================
+
+Route-4's global-route stage was completed with route.tcl of commit
+c9d7c3b, which keeps the routes of the last global route under
+congestion (-allow_congestion); that stage's database is the probe's
+above, written by the same commands. The detailed route then ran on
+main's flow::
+
+   make BUILD=<flowE> THREADS=12 finish   # 7_route and 8_final
+   make BUILD=<flowE> THREADS=12 final    # 10_final from 8_final
+
+The first detailed route was killed 48 minutes in by the kernel's
+out-of-memory killer, when a scratch probe running beside it grew
+without bound (a defect of that probe's first version: a sink without a
+timed arrival gave a chain length of 4e7); it was started again and is
+the run recorded here. The second ran 2 h 45 min at 12 threads with a
+peak of 32.5 GB and ended with no marker and no open net. The flow's
+own timing after extraction read setup -32.0 ps at SS (TNS -400.8 ps)
+and hold -7.7 ps at FF (TNS -203.4 ps). The flavour swaps of
+eco_vt.tcl from 8_final (103 for setup, 182 for hold, 20 for slew, 4 for
+clock-pin slew, 24 for port skew; the port-skew step left 62 of 851
+port registers out of range after three rounds) wrote 10_final.
+
+Sign-off of 10_final (``signoff run signoff/cholesky_precoder.toml -D
+flow=<flowE> -D stage=10_final -j 10 --record --out
+build/signoff_route4``, 45 minutes) read SIGNOFF FAIL: 25 checks
+passed, and rtl, slack, clocks and electrical failed. rtl failed only
+because its pending row had nothing left under it: every item of the
+check passed on this layout, the first routed one of the current RTL
+(20 of 40,937 compare points rest on 20,000 random cycles, as the
+check's note says). The row is removed.
+
+.. list-table:: Route-4 10_final at sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup, func, SS / TT / FF
+     - -31.8 / +131.3 / +174.6 ps; 19 of 27,511 endpoints miss at SS,
+       279.1 ps in all
+   * - hold, func, SS / TT / FF
+     - +10.1 / +12.5 / +3.2 ps
+   * - setup, shift, SS
+     - +102.2 ps
+   * - slew (Liberty limit 320 ps)
+     - 51 pins over at SS, 13 at TT and FF; worst 378.6 ps at
+       _119398_/B1, whose net (place6399, BUFx6f_SL, 21 loads) carries
+       lane B's operand select
+   * - clock-pin slew (60 ps at TT)
+     - 82.9 ps at factors.bank[0].macro.wdata[62], 6 of 13,294 pins over
+   * - port skew
+     - 49.0 ps (limit 50 ps), passes
+   * - clock skew, core_clk latency at SS
+     - 146.6 ps, 513.8 ps mean
+   * - placed cells, utilization of the core
+     - 121,869, 38.4%
+   * - wire length, vias
+     - 744,755 um, 1,224,830
+   * - router markers, DRC (judged)
+     - 0, 0 (66,300 markers in 17 rules that stock blocks break too)
+   * - static IR drop
+     - 2.21% (15.4 mV)
+   * - power in the workload
+     - 81.95 mW (54.80 mW of it the macros' stated power)
+
+The worst setup path runs from lane B's select_a[0], a free register
+whose clock arrives at 583.5 ps, into difference_q[25] behind the
+largest clock gate (_183663_), captured at 430.5 ps (early derate): the
+tree's branch spread again (section 4). The same gate's branch is the
+capture side of route-5's worst path at global route, where the tree is
+balanced (runs/route_5.rst).
+
+The project's own checks on 10_final (``make own-checks``): the
+floorplan check passes every item, SLVT is 8.04% of 121,869 cells, and
+check_bus_length fails: 5 of 8 buses over 1.3 times their Manhattan
+distance (eco-4: 6 of 8).
+
+.. list-table:: Bank read buses on route-4 (check_bus_length)
+   :header-rows: 1
+
+   * - Bank
+     - Routed um
+     - Worst ratio
+     - Mean ratio
+   * - channel bank 0
+     - 1,171.1
+     - 1.192
+     - 1.008
+   * - channel bank 1
+     - 1,086.2
+     - 1.197
+     - 1.021
+   * - channel bank 2
+     - 2,655.5
+     - 1.508
+     - 1.131
+   * - channel bank 3
+     - 2,790.9
+     - 1.097
+     - 1.007
+   * - factor bank 0
+     - 10,013.1
+     - 1.823
+     - 1.071
+   * - factor bank 1
+     - 9,175.4
+     - 2.158
+     - 1.079
+   * - factor bank 2
+     - 4,922.1
+     - 2.955
+     - 1.114
+   * - factor bank 3
+     - 4,786.8
+     - 4.108
+     - 1.145
+
+Factor bank 0's worst fell from 4.59 (eco-4) to 1.82; the worst is now
+factor bank 3, whose back, the last of its row, has no blockage and
+held 62 loads after placement (section 1). The hand-off views (make
+views) were written and passed scripts/check_views.py.

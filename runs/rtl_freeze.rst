@@ -80,3 +80,8 @@ build/flow/outline.tcl. The RTL is frozen again at that commit, with the
 same rule for later changes; the two commits after it change only
 comments in rtl/interp_lane.v, and synthesis of the later text gave a
 byte-identical netlist.
+
+The rtl check ran on a routed layout of this RTL for the first time on
+route-4's 10_final (runs/route_4.rst): every item passed, with 20 of
+40,937 compare points resting on 20,000 random cycles as the check's
+note says, and the pending row for rtl was removed.

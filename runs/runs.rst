@@ -191,6 +191,16 @@ that decided something have a record of their own below the table.
      - +10.0 (flow, FF, hold repair at global route)
      - congestion after repair (GRT-0116)
      - not routed
+   * - route-4, 10_final
+     - a47a775; global route kept under congestion (c9d7c3b), detailed route, fill, flavour swaps (flow of 37c8b3e)
+     - 7_route, 8_final, 10_final; whole sign-off run
+     - 121,869 placed
+     - 16,511 (sign-off)
+     - -31.8 (sign-off, func, SS)
+     - -0.28 (sign-off, func, SS)
+     - +3.2 (sign-off, func, FF)
+     - kept at global route
+     - 0 markers (2 h 45 min at 12 threads, 32.5 GB)
    * - route-5
      - a47a775, route-4's placement, tree of flow/clock_balance.tcl (branch clock-balance, 03eb449)
      - clock tree, repair and global route (7_1_groute)

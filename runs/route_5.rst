@@ -183,7 +183,10 @@ those paths on one leaf.
 ======
 
 - Route route-5 in detail (flow/route_detail.tcl, about 3 hours at 12
-  threads), then finish, flavour swaps and sign-off.
+  threads), then finish, flavour swaps and sign-off. The detailed route
+  was started on main's flow after the merge of the branch (make
+  BUILD=<flowF> THREADS=11 finish); it had not ended when this record
+  was written.
 - A balancing round with global-route wires was probed once (scratch
   script outside the repository, from route-5's 6_3_fix.odb: global
   route, one round of the walk, legalization, global route again). With

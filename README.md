@@ -43,7 +43,10 @@ flow=build/busfix/flowE -D stage=10_final` on run route-4's 10_final
 (runs/route_4.rst), the current RTL (commit a47a775) laid out by the
 flow of commit 37c8b3e (global routing of commit c9d7c3b kept under
 congestion), unless the source column says otherwise. The project's
-own checks ran on the same database (`make own-checks`, `make views`).
+own checks ran on the same database (`make own-checks`, `make views`;
+the scan flush, the four-state simulation and the feed-point comparison
+were run again by hand after the scan flush's trace was made faster,
+commit 7e93c90, and all three passed).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,7 +67,7 @@ own checks ran on the same database (`make own-checks`, `make views`).
 | Utilization of the L | 46% at start | 45.9% from the netlist | check_floorplan, route-3 |
 | Cells | about 50,000 | 121,869 placed at the end, 102,522 from synthesis | signoff figures |
 | SLVT share | at most 35% of instances | 8.04% | check_slvt |
-| Scan | eight chains, balanced within 10% | 8 chains; the floorplan check passes them on 10_final; scan flush: see the open list | check_floorplan; scan_flush |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,655 to 1,662 flops, one lockup latch; the floorplan check passes them on 10_final; the scan flush passes (0 of 783 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush |
 | Static IR drop | 3% per rail | 2.21% (15.4 mV); 81.95 mW in the workload | signoff ir and power |
 | Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 4.11 (factor bank 3); eco-4: 6 of 8, worst 4.59 | check_bus_length |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; one Liberty view per corner, each in its own session; the abstract LEF leaves the notch free; check_views passes | make views, scripts/check_views.py |

@@ -339,3 +339,10 @@ Factor bank 0's worst fell from 4.59 (eco-4) to 1.82; the worst is now
 factor bank 3, whose back, the last of its row, has no blockage and
 held 62 loads after placement (section 1). The hand-off views (make
 views) were written and passed scripts/check_views.py.
+
+With the pending rows rewritten (rtl's removed; slack, electrical and
+clocks listed with their figures), ``signoff run ... --only
+rtl,slack,clocks,electrical -j 4 --out build/signoff_route4_pending`` on
+the same 10_final read rtl PASS (7 of 7 items) and slack and electrical
+OPEN (their misses are on the pending list); its clocks check had not
+ended when this record was committed.

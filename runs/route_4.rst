@@ -344,5 +344,6 @@ With the pending rows rewritten (rtl's removed; slack, electrical and
 clocks listed with their figures), ``signoff run ... --only
 rtl,slack,clocks,electrical -j 4 --out build/signoff_route4_pending`` on
 the same 10_final read rtl PASS (7 of 7 items) and slack and electrical
-OPEN (their misses are on the pending list); its clocks check had not
-ended when this record was committed.
+OPEN (their misses are on the pending list), and clocks OPEN (14 of 16
+items); the run's verdict was SIGNOFF PARTIAL, since it left the other
+checks out.

@@ -111,8 +111,10 @@ Open:
   at global routing (-30.0 ps after repair there, against -57.4 ps for
   route-4) and needs its detailed route, about three hours.
 - Slew at SS on route-4: 51 pins over 320 ps, worst 378.6 ps, on nets
-  of lane B's operand select; the flow's own timing did not see them and
-  flavour swaps cannot mend them. A routed ECO (make eco) would buffer
+  of lane B's operand select. The flow's own timing on the routed
+  database reads the same figures, but no slew repair ran once routes
+  replaced the placement estimate, and flavour swaps cannot mend them
+  (their drivers are SLVT already). A routed ECO (make eco) would buffer
   them; it routes the whole design again (eco-4: 2 h 20 min).
 - Clock-pin slew at TT on route-4: 82.9 ps at six write-data registers
   of factor bank 0 (limit 60 ps).

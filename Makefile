@@ -250,6 +250,8 @@ test-early: $(BUILD)/5_place.odb
 # them did.
 
 FINAL := $(BUILD)/10_final
+# Extra arguments of the sign-off run, such as -j 10 --record
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks feed-points
 
@@ -280,5 +282,5 @@ signoff: $(FINAL).odb
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=10_final --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(BUILD) -D stage=10_final $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	exit $$status

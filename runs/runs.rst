@@ -211,6 +211,16 @@ that decided something have a record of their own below the table.
      - +7.8 (flow, FF, global route)
      - none (no congestion warning)
      - not routed
+   * - route-6
+     - a47a775, flow of branch route6 (afccb5b): factor bank 3's back blocked, slew repair at global route
+     - global route and repair (7_1_groute)
+     - 108,307 placed
+     - 13,533 (netlist)
+     - -37.8 (flow, SS, global route, after setup repair)
+     - -0.83
+     - -6.8 (flow, FF, global route)
+     - congestion after repair (GRT-0115)
+     - not routed
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first

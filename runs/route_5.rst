@@ -202,3 +202,61 @@ those paths on one leaf.
 - The largest branch sets the target and with it the insertion delay
   (about 600 ps at SS): hanging its gate higher in the tree, or splitting
   its registers over more leaf levels, would lower both.
+
+5 Rebuilt from empty folders and routed
+=======================================
+
+The build folders of the sections above were lost with the build
+machine before route-5's detailed route ended. Route-5 was built again
+from an empty folder on 2026-12-27, with the flow of commit 6c0620d
+(the same flow files as above; only the pending list and the README
+differ), synthesis at 12 threads and the later stages at 7::
+
+   make THREADS=12 build/flow/1_synth.v
+   make THREADS=7 build/flow/7_1_groute.odb
+   make THREADS=12 final
+
+Every figure of sections 3 to 4 came out the same: placement -66.5 ps
+(TNS -2,232.2 ps) with ideal clocks, as route-4's; after the tree
+-105.9 ps; 8,002 hold buffers; -30.0 ps (TNS -405.7 ps) and +10.0 /
++7.8 ps of hold after the repair at global route. The placement of this
+rebuild is therefore route-4's placement, and the thread count did not
+change any result.
+
+.. list-table:: Detailed-routing passes of route-5 (12 threads)
+   :header-rows: 1
+
+   * - Pass
+     - Markers after
+     - Elapsed
+   * - 0
+     - 28,312
+     - 15 min
+   * - 1
+     - 3,261
+     - 22 min
+   * - 2
+     - 2,122
+     - 14 min
+   * - 3
+     - 82
+     - 8 min
+   * - 4 to 6
+     - 4, 3, 3
+     - 7 min
+   * - 7
+     - 0
+     - 3 min
+
+The stage took 1 h 12 min in all (route-4: 2 h 45 min on the earlier
+build machine) with a peak of 31.5 GB. The flow's own timing after
+extraction, and before the flavour swaps of 10_final::
+
+   SLACK 8_final, before the swaps    slow setup WNS  -20.7  TNS -225.1  hold WNS  3.7  TNS    0.0
+   SLACK 8_final, before the swaps    fast setup WNS 202.7  TNS    0.0  hold WNS -9.4  TNS -357.4
+
+The swaps of eco_vt.tcl (10_final): 68 for setup, 300 for hold, 28 for
+slew, 5 for clock-pin slew, none for port skew. Seven slew drivers were
+left with no faster flavour (worst 350.4 ps behind _121946_/Y), and the
+stage listed 28 register clock pins over 60 ps at SS, worst 107.0 ps at
+factors.bank[0].macro.wdata[37] and wdata[62].

@@ -260,3 +260,49 @@ slew, 5 for clock-pin slew, none for port skew. Seven slew drivers were
 left with no faster flavour (worst 350.4 ps behind _121946_/Y), and the
 stage listed 28 register clock pins over 60 ps at SS, worst 107.0 ps at
 factors.bank[0].macro.wdata[37] and wdata[62].
+
+6 Own checks and a partial sign-off run
+=======================================
+
+``make THREADS=5 signoff SIGNOFF_FLAGS="-j 5 --record"`` ran on the
+rebuilt 10_final: every stage was found up to date by its content hash,
+then the views, the own checks and the sign-off run followed. The views
+check passed; of the own checks, the floorplan check, the SLVT share
+(7,045 of 114,967 cells, 6.13%), the scan flush (0 of 783 shifted bits
+wrong), the four-state simulation (0 of 2,628 samples unknown) and the
+feed-point comparison passed, and the bus-length check failed: 5 of 8
+buses over 1.3 times their Manhattan distance, worst 3.713 at factor
+bank 3's rd_out[25].
+
+The sign-off run was stopped 30 minutes in, after its bench check, by
+a memory guard (a scratch script outside the repository) that protected
+the routed ECO's detailed route running beside it (eco-5,
+runs/eco_5.rst): the two needed more than the machine's 47 GB. It
+wrote no verdict and recorded nothing. The checks that had ended:
+
+.. list-table:: Route-5's 10_final in the partial sign-off run
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, rebuilt, grid, size, placement, structure, design,
+       crossings, equiv, macros, lvs, coverage, parasitics, corners,
+       bench
+     - pass
+   * - slack
+     - open: setup -11.4 ps at SS in func (13 of 27,511 endpoints, TNS
+       -67.6 ps), worst symbols.lane_f.select_a[9] to
+       symbols.lane_f.low_part.difference_q[25]; hold -2.0 ps at FF in
+       both modes (4 endpoints), worst symbols.lane_b.blend_recip to
+       anchors.ingest.slot_regularization[8]'s scan input
+   * - electrical
+     - open: slew 45 pins over 320 ps at SS, worst 397.1 ps at
+       _122941_/Y; 12 pins at TT and FF, worst 350.6 ps at
+       _119451_/B1
+
+The worst setup path (runs/excerpts/route5_setup_func_SS.txt) launches
+at 623.8 ps at SS, behind six delay buffers of the balancing step, and
+captures behind gate _183663_ at 504.5 ps (early derate); its data path
+takes 861 ps. The tree's balance held to within about 120 ps on this
+pair, against 231 ps on route-4's worst pair. The hold miss
+(runs/excerpts/route5_hold_func_FF.txt) is a scan input.

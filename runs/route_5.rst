@@ -303,6 +303,7 @@ wrote no verdict and recorded nothing. The checks that had ended:
 The worst setup path (runs/excerpts/route5_setup_func_SS.txt) launches
 at 623.8 ps at SS, behind six delay buffers of the balancing step, and
 captures behind gate _183663_ at 504.5 ps (early derate); its data path
-takes 861 ps. The tree's balance held to within about 120 ps on this
-pair, against 231 ps on route-4's worst pair. The hold miss
+takes 861 ps. The two clock arrivals are 119.3 ps apart on this
+pair, against 153.0 ps (583.5 and 430.5 ps) on route-4's worst pair
+(README of commit ed85177). The hold miss
 (runs/excerpts/route5_hold_func_FF.txt) is a scan input.

@@ -211,6 +211,26 @@ that decided something have a record of their own below the table.
      - +7.8 (flow, FF, global route)
      - none (no congestion warning)
      - not routed
+   * - route-5, rebuilt
+     - a47a775, flow of 6c0620d, empty build folder (2026-12-27); every figure to global route equal to route-5's
+     - 7_route, 8_final, 10_final; own checks and a partial sign-off run (stopped after 30 minutes)
+     - 121,528 at the end
+     - not read
+     - -11.4 (sign-off, func, SS)
+     - -0.068 (sign-off, func, SS)
+     - -2.0 (sign-off, func, FF)
+     - none (no congestion warning)
+     - 0 markers (1 h 12 min at 12 threads, 31.5 GB)
+   * - eco-5
+     - a47a775, route-5's 8_final, routed ECO of dc322bb (9_1_eco, 9_eco, 10_final)
+     - 10_final; own checks and the whole sign-off run (runs/eco_5.rst)
+     - 116,458 (SLVT count's total)
+     - 16,100 (sign-off)
+     - -8.0 (sign-off, func, SS)
+     - -0.017 (sign-off, func, SS)
+     - +5.0 (sign-off, func, FF)
+     - none (no congestion warning)
+     - 0 markers (1 h 23 min at 10 threads, 30.6 GB)
    * - route-6
      - a47a775, flow of branch route6 (afccb5b): factor bank 3's back blocked, slew repair at global route
      - global route and repair (7_1_groute)

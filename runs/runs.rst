@@ -214,7 +214,7 @@ that decided something have a record of their own below the table.
    * - route-5, rebuilt
      - a47a775, flow of 6c0620d, empty build folder (2026-12-27); every figure to global route equal to route-5's
      - 7_route, 8_final, 10_final; own checks and a partial sign-off run (stopped after 30 minutes)
-     - 121,528 at the end
+     - 114,967 (SLVT count's total)
      - not read
      - -11.4 (sign-off, func, SS)
      - -0.068 (sign-off, func, SS)

@@ -9,67 +9,60 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run route-4](doc/img/routed.png)
+![Routed design, run eco-5](doc/img/routed.png)
 
-The picture is the routed and filled database of run route-4
-(build/busfix/flowE/10_final), written by `scripts/layout_picture.tcl`
-at 700 pixels. The four factor banks stand in the north-west arm of the
-L, the four channel banks on the south edge of its east half; the
-north-east quarter is the notch.
+The picture is the routed and filled database of run eco-5 (10_final
+of its build folder), written by `scripts/layout_picture.tcl` at 700
+pixels. The four factor banks stand in the north-west arm of the L, the
+four channel banks on the south edge of its east half; the north-east
+quarter is the notch.
 
 **Status: not signed off.** The current RTL (commit a47a775; the later
-commits change only comments in rtl/) is routed as run route-4 and
-judged by `signoff run` on its 10_final: SIGNOFF FAIL, with 25 checks
-passing and slack, clocks and electrical failing (runs/route_4.rst).
-The rtl check, open since the RTL freeze was reopened, passes every
-item on this layout; it failed in that run only because its pending row
-was left with nothing under it, and the row is removed. Setup misses by
-31.8 ps at SS on 19 endpoints, 51 pins exceed the 320 ps slew limit at
-SS, and 6 register clock pins exceed 60 ps of slew at TT. The setup
-misses come from the clock tree: late branches launch into earlier
-gated ones. The flow now balances the tree's branches from timed
-arrivals (flow/clock_balance.tcl, after a tree built without the
-builder's own latency balancing). Run route-5, route-4's placement with
-that tree, reads -30.0 ps at SS after repair at global routing, with no
-congestion (route-4 there: -57.4 ps and GRT-0116), and 8,002 hold
-buffers against 11,631; it is not routed in detail yet
-(runs/route_5.rst).
+commits change only comments in rtl/) was built on 2026-12-27 from an
+empty build folder as route-5 (the flow with the balanced clock tree),
+routed, then taken through the routed ECO as run eco-5 and judged by
+the whole `signoff run` on eco-5's 10_final: SIGNOFF FAIL with 26 checks
+passing, slack and clocks open under their pending rows, and
+electrical failing only because its pending row had nothing left under
+it (the row is removed). Setup misses by 8.0 ps at SS on 4 endpoints,
+and 14 register clock pins, all write-data registers of factor bank 0,
+exceed 60 ps of slew at TT (worst 101.2 ps). Hold, slew, port skew, IR
+drop and every other check pass (runs/eco_5.rst). Route-5's own
+10_final read -11.4 ps of setup, a 2.0 ps hold miss at FF and 45 slew
+pins in a partial sign-off run (runs/route_5.rst).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-All come from the whole `signoff run signoff/cholesky_precoder.toml -D
-flow=build/busfix/flowE -D stage=10_final` on run route-4's 10_final
-(runs/route_4.rst), the current RTL (commit a47a775) laid out by the
-flow of commit 37c8b3e (global routing of commit c9d7c3b kept under
-congestion), unless the source column says otherwise. The project's
-own checks ran on the same database (`make own-checks`, `make views`;
-the scan flush, the four-state simulation and the feed-point comparison
-were run again by hand after the scan flush's trace was made faster,
-commit 7e93c90, and all three passed).
+All come from the whole sign-off run of `make THREADS=8 VT_FROM=9_eco
+signoff SIGNOFF_FLAGS="-j 12 --record"` on run eco-5's 10_final
+(runs/eco_5.rst): the current RTL (commit a47a775) laid out by the flow
+of commit dc322bb from an empty build folder (route-5, then the routed
+ECO), unless the source column says otherwise. The project's own checks
+ran in the same command on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -31.8 ps at SS (19 of 27,511 endpoints, TNS -279.1 ps); +131.3 ps at TT, +174.6 ps at FF | signoff slack, route-4 10_final |
-| Hold | met at SS and FF | WNS +10.1 ps at SS, +12.5 ps at TT, +3.2 ps at FF | signoff slack, route-4 10_final |
-| Shift mode | setup and hold met at 100 MHz | setup +102.2 ps at SS; hold +3.2 ps at FF | signoff slack, route-4 10_final |
-| Slew | 320 ps at SS (Liberty limit) | 51 pins over at SS (13 at TT and FF), worst 378.6 ps | signoff electrical, route-4 10_final |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -8.0 ps at SS (4 of 27,511 endpoints, TNS -17.1 ps); +115.4 ps at TT, +158.1 ps at FF | signoff slack, eco-5 10_final |
+| Hold | met at SS and FF | WNS +9.7 ps at SS, +15.4 ps at TT, +5.0 ps at FF | signoff slack, eco-5 10_final |
+| Shift mode | setup and hold met at 100 MHz | setup +79.6 ps at SS (a port path); hold +5.0 ps at FF | signoff slack, eco-5 10_final |
+| Slew | 320 ps at SS (Liberty limit) | passes at every corner in both modes | signoff electrical, eco-5 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on route-4's synthesized and routed netlists | bench; gatesim, route-4 10_final |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the final netlist (20 of 20) | bench; gatesim, eco-5 10_final |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; every item of rtl passes (20 of 40,937 compare points on 20,000 random cycles) | equiv, rtl, route-4 10_final |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes (13,390 of 13,410 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | equiv, rtl, eco-5 10_final |
 | Crossings | every crossing by a listed scheme | passes | crossings |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 49.0 ps, passes; clock-pin slew 82.9 ps at TT, 6 of 13,294 pins over (factor bank 0's write-data registers) | signoff clocks, route-4 10_final |
-| Routing | no marker; signals on M1 to M7 | 0 markers after detailed routing (2 h 45 min at 12 threads), signals on M2 to M7; LVS by connectivity passes | routing, lvs |
-| DRC | no judged marker | passes (66,300 markers in 17 rules that stock blocks break too, not judged) | signoff drc |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 34.7 ps at SS, passes; clock-pin slew 101.2 ps at TT, 14 of 13,294 pins over (factor bank 0's write-data registers) | signoff clocks, eco-5 10_final |
+| Routing | no marker; signals on M1 to M7 | 0 markers after detailed routing (route-5: 1 h 12 min at 12 threads; eco-5's second route: 1 h 23 min at 10 threads), signals on M2 to M7; LVS by connectivity passes | routing, lvs |
+| DRC | no judged marker | passes (66,249 markers in 17 rules that stock blocks break too, not judged) | signoff drc |
 | Outline | L, box 1.6:1, north-east quarter notched | 326.160 x 204.120 um (66,576 um2 box, 49,932 um2 L) | signoff size; runs/rtl_freeze.rst |
-| Utilization of the L | 46% at start | 45.9% from the netlist | check_floorplan, route-3 |
-| Cells | about 50,000 | 121,869 placed at the end, 102,522 from synthesis | signoff figures |
-| SLVT share | at most 35% of instances | 8.04% | check_slvt |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,655 to 1,662 flops, one lockup latch; the floorplan check passes them on 10_final; the scan flush passes (0 of 783 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush |
-| Static IR drop | 3% per rail | 2.21% (15.4 mV); 81.95 mW in the workload | signoff ir and power |
-| Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 4.11 (factor bank 3); eco-4: 6 of 8, worst 4.59 | check_bus_length |
+| Utilization of the L | 46% at start | 45.9% from the netlist | check_floorplan, eco-5 |
+| Cells | about 50,000 | 116,458 placed at the end, 102,522 from synthesis (94,284 logic cells, buffers and ties aside) | signoff figures and size |
+| SLVT share | at most 35% of instances | 6.24% | check_slvt, eco-5 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,655 to 1,662 flops, one lockup latch; the floorplan check passes them on 10_final; the scan flush passes (0 of 783 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush, eco-5 |
+| Static IR drop | 3% per rail | 2.54% on VDD, 2.57% on VSS (18.0 mV); 82.81 mW in the workload | signoff ir and power |
+| Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 3.758 (factor bank 3's rd_out[25]); route-4: 5 of 8, worst 4.11 | check_bus_length, eco-5 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; one Liberty view per corner, each in its own session; the abstract LEF leaves the notch free; check_views passes | make views, scripts/check_views.py |
 
 ## What is closed and what is open
@@ -80,60 +73,61 @@ Closed:
   table (doc/), with every finding tied to a run.
 - Bit-exact reference model and vectors. The full RTL passes all ten bench
   runs, coverage and the mutant bar, and gate simulation passes on
-  route-4's synthesized and routed netlists.
+  eco-5's synthesized and final netlists.
 - RTL freeze at commit a47a775, with the outline it gives; reopened once,
   from 754baff, for the rtl check (runs/rtl_freeze.rst). The rtl check
-  now passes every item on a routed layout of the frozen RTL (route-4).
+  passes every item on eco-5's 10_final.
 - The flow from committed scripts through synthesis, the L floorplan
   with soft blockages behind the banks' back edges, power grid, scan-flop
-  swap with eight stitched chains, placement, clock trees, timing repair
-  at both corners and in both modes, the repairs found on earlier routed
-  layouts (6_3_fix), global and detailed routing on M2 to M7 to zero
-  markers, fill, DEF and GDS, flavour swaps (10_final), and the hand-off
-  views (Liberty at each corner, abstract LEF). eco.tcl and
-  eco_route.tcl remain for a miss that needs new wires (make eco).
-- Sign-off checks that pass on route-4's 10_final: lock, rebuilt, size,
+  swap with eight stitched chains, placement, clock trees balanced from
+  timed arrivals, timing repair at both corners and in both modes, the
+  repairs found on earlier routed layouts (6_3_fix), global and detailed
+  routing on M2 to M7 to zero markers, fill, DEF and GDS, the routed ECO
+  (make eco), flavour swaps (10_final), and the hand-off views (Liberty
+  at each corner, abstract LEF).
+- A rebuild from an empty build folder: on 2026-12-27 every stage of
+  route-5 was built by `make` from the committed files (synthesis to
+  10_final, identical figures to the earlier route-5 at every stage it
+  had reached), and `make VT_FROM=9_eco signoff` ran the views, the own
+  checks and the whole sign-off run on eco-5 to its end.
+- Sign-off checks that pass on eco-5's 10_final: lock, rebuilt, size,
   grid, structure, placement, design, bench, coverage, crossings, equiv,
   macros, lvs, parasitics, corners, gatesim, constrained, exceptions,
-  sdc, routing, mutants, power, drc, goals and ir (runs/signoff.csv). The
-  kit has no antenna rules, so antenna does not apply.
-- Hold at every corner and in both modes, port skew (49.0 ps), static
-  IR drop (2.21%) and the SLVT share (8.04%) on route-4.
-- On earlier layouts of the RTL of 754baff (eco-4, runs/eco_4.rst) every
-  check but rtl passed, with setup +8.4 ps after a routed ECO.
+  sdc, routing, mutants, power, drc, goals, ir, rtl and electrical (slew,
+  capacitance; its pending row is removed) (runs/signoff.csv). The kit
+  has no antenna rules, so antenna does not apply.
+- Hold at every corner and in both modes (+5.0 ps at FF), port skew
+  (34.7 ps at SS), static IR drop (2.57%) and the SLVT share (6.24%) on
+  eco-5.
 
 Open:
 
-- Setup at SS on route-4: -31.8 ps on 19 endpoints. The worst path runs
-  from lane B's select_a[0], a free register clocked at 583.5 ps, into a
-  register behind the largest clock gate, clocked at 430.5 ps. The tree
-  balancing now in the flow (route-5) targets exactly this; route-5 is
-  at global routing (-30.0 ps after repair there, against -57.4 ps for
-  route-4) and needs its detailed route, about three hours.
-- Slew at SS on route-4: 51 pins over 320 ps, worst 378.6 ps, on nets
-  of lane B's operand select. The flow's own timing on the routed
-  database reads the same figures, but no slew repair ran once routes
-  replaced the placement estimate, and flavour swaps cannot mend them
-  (their drivers are SLVT already). A routed ECO (make eco) would buffer
-  them; it routes the whole design again (eco-4: 2 h 20 min).
-- Clock-pin slew at TT on route-4: 82.9 ps at six write-data registers
-  of factor bank 0 (limit 60 ps).
+- Setup at SS on eco-5: -8.0 ps on 4 endpoints (TNS -17.1 ps). The
+  worst path runs from lane B's select_b[3], a free register clocked at
+  588.6 ps behind the balancing chains, into a register behind the
+  largest clock gate, clocked at 500.2 ps; its data path takes 884 ps.
+  The routed ECO's repair read +3.0 ps on route-5's wires, and the
+  second route took 29.7 ps of it back (runs/eco_5.rst).
+- Clock-pin slew at TT on eco-5: 101.2 ps at 14 write-data registers of
+  factor bank 0 (limit 60 ps), which stand along the bank's 84 um pin
+  edge. Moving and upsizing their leaf drivers does not suffice; the
+  split of such a leaf over a copy of its driver exists on branch route6
+  and was not run on this layout (runs/route_6.rst).
 - The read buses of five of the eight banks exceed 1.3 times their
-  Manhattan distance on route-4 (worst 4.11, factor bank 3; eco-4: six,
-  worst 4.59 at factor bank 0). Factor bank 0 fell to 1.82. The
-  remaining detours come from loads behind the last bank of each row,
-  which the soft blockages leave open (62 behind each of factor banks 1
-  and 3 after placement).
+  Manhattan distance on eco-5 (worst 3.758, factor bank 3's rd_out[25]).
+  The detours come from loads behind the last bank of each row, which
+  the soft blockages leave open. Route-6 blocked the factor row's last
+  back: placement came out 40 ps worse and global routing worse than
+  route-5's, with a hold miss at FF and slew misses on clock-balancing
+  chains, so it was not routed (runs/route_6.rst).
 - The session that makes the flavour swaps (flow/eco_vt.tcl) reads
   setup about 1 ns short after them, while the written database, loaded
   afresh, reads the same setup as sign-off (eco-3: +6.4 ps), so the
   stage picks every setup swap from the timing before any swap and
   prints no slack after the swaps. The cause in the timer's incremental
   update was not found.
-- Port skew is judged only on the routed database: an estimate from the
-  global routes of route-2's tree was 35 ps off in the mean. On route-4
-  the swap step left 62 of 851 port registers more than 45 ps from the
-  mean in its own measure; sign-off read 49.0 ps, inside the limit.
+- `make signoff` rebuilds 10_final from 8_final unless VT_FROM=9_eco is
+  given after a routed ECO (the setting is part of the stage's hash).
 - The balanced tree adds 814 buffers and sets every register near the
   latest branch (about 590 ps at SS with placement wires); it balances
   with placement wires, and at global routing the largest branch came
@@ -151,13 +145,11 @@ Open:
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
 - CI took 3,035 s on its last landing, over its 20-minute aim, because
-  it places the full design; it now runs the flow and the function
-  checks at twelve threads, not yet measured in CI.
-- Route-4 was built stage by stage from route-3's synthesis in a build
-  folder of its own (runs/route_4.rst), with its global-route database
-  written by the probe whose commands route.tcl now holds; route-5 took
-  route-4's placement. `make signoff` from a clean checkout has not run
-  to its end; a whole run takes about six hours of machine time.
+  it synthesizes and places the full design (synthesis alone took 18
+  minutes at 12 threads on 2026-12-27).
+- Route-5's own sign-off run on its 10_final was stopped after 30
+  minutes to keep memory for eco-5's route beside it; its figures are
+  those of the checks that had ended (runs/route_5.rst).
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script
@@ -173,13 +165,15 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make final` | Threshold-flavour swaps on the routed database for the last setup, hold, slew, clock-pin slew and port-skew misses, with no wire changed, then DEF, netlist and GDS (build/flow/10_final.*) |
 | `make eco` | Only where a miss needs new wires: repair on the routed database (9_1_eco: flow/eco.tcl with ECO_AT=routed), then routing, fill and GDS again (build/flow/9_eco.*); `make final VT_FROM=9_eco` then swaps on that |
 | `make views` | The hand-off views of 10_final: Liberty at SS and at FF, each in an OpenROAD session of its own, and the abstract LEF clipped to the L (flow/handoff.tcl), then scripts/check_views.py |
-| `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run` |
+| `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`), and VT_FROM=9_eco judges the routed ECO's result |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |
 | `scripts/run_bench.sh` | The ten bench runs in Verilator without signoff |
 | `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
 
-`make signoff` takes several hours and runs outside CI. CI itself took
+`make signoff` runs outside CI. From an empty build folder, route-5 and
+eco-5 with its sign-off took about five hours of wall time on
+2026-12-27 (15 cores, 47 GB). CI itself took
 3,035 s on its last landing, most of it placement, which is over its
 20-minute aim.
 

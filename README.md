@@ -193,7 +193,7 @@ folder; every result rebuilds from the committed files.
 | `scripts/scan_flush.sh` | A pattern shifted through all eight chains of the final netlist |
 | `scripts/four_state_sim.sh` | No control output unknown after reset, in Icarus |
 | `scripts/feed_points.tcl` | Generates the feed points that the IR analysis uses |
-| `scripts/congestion_picture.py` | Routed wire density map from a DEF (doc/img/congestion.png for route-2) |
+| `scripts/congestion_picture.py` | Routed wire density map from a DEF (doc/img/congestion.png for eco-5's 10_final: 2,013 tiles of 5 um, worst 40.8% of tracks, none above 70%) |
 | `scripts/check_views.py` | The hand-off views against each other: LEF pins in both Liberty views, the same arcs, every delay arc at least 5% faster at FF, no obstruction in the notch |
 | `scripts/merged_sign_bits.sh` | Proves that the tree bits the substitution MAC drops before its registers equal the sign bit it keeps |
 

@@ -163,8 +163,8 @@ data registers of factor banks 0 and 1 (+5.0 ps at FF).
 The congestion picture of the routed wires (doc/img/congestion.png,
 ``python3 scripts/congestion_picture.py <build>/10_final.def``) reads
 2,013 tiles of 5 um, worst 40.8% of the tracks, none above 70%; the
-densest tiles lie at the inner corner of the L, where the factor banks'
-read buses meet the lanes.
+densest tiles lie just south-west of the inner corner of the L (read
+off the picture; the nets there were not traced).
 
 6 Next
 ======

@@ -144,9 +144,10 @@ Open:
   factor pipeline dominate.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- CI took 3,035 s on its last landing, over its 20-minute aim, because
-  it synthesizes and places the full design (synthesis alone took 18
-  minutes at 12 threads on 2026-12-27).
+- CI took 2,124 s (`.ci/run` on a fresh clone of commit 2e0137b with
+  HOME unset, 2026-12-27; it passed), over its 20-minute aim, because it
+  synthesizes and places the full design (synthesis alone took 18
+  minutes at 12 threads that day).
 - Route-5's own sign-off run on its 10_final was stopped after 30
   minutes to keep memory for eco-5's route beside it; its figures are
   those of the checks that had ended (runs/route_5.rst).
@@ -174,8 +175,8 @@ of its own; signoff's clocks check judges clock-pin slew.
 `make signoff` runs outside CI. From an empty build folder, route-5 and
 eco-5 with its sign-off took about five hours of wall time on
 2026-12-27 (15 cores, 47 GB). CI itself took
-3,035 s on its last landing, most of it placement, which is over its
-20-minute aim.
+2,124 s on commit 2e0137b, most of it synthesis and placement, which is
+over its 20-minute aim.
 
 Tools that the project needs, as installed on the build machine:
 `signoff` (the sign-off command), OpenROAD and OpenROAD-flow-scripts

@@ -46,7 +46,7 @@ FIX_INPUTS       := $(BUILD)/6_cts.odb flow/eco.tcl flow/clock_paths.tcl flow/ra
 GROUTE_INPUTS    := $(BUILD)/6_3_fix.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD)/7_1_groute.odb flow/route_detail.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco_routed.tcl flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 VT_INPUTS        := $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/clock_paths.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -159,7 +159,7 @@ $(BUILD)/9_1_eco.hash: $(BUILD)/8_final.odb FORCE
 	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/9_1_eco.odb: $(BUILD)/9_1_eco.hash
 	rm -f $@
-	ECO_AT=routed $(call stage,9_1_eco,flow/eco.tcl)
+	ECO_AT=routed $(call stage,9_1_eco,flow/eco_routed.tcl)
 
 $(BUILD)/9_eco.hash: $(BUILD)/9_1_eco.odb FORCE
 	$(call stamp,$(ECO_ROUTE_INPUTS),$(ECO_ROUTE_MODE))

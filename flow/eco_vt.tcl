@@ -129,65 +129,188 @@ set port_chosen [port_skew_choose "round 1"]
 # ------------------------------------------------------------------
 # On each path with less than the setup margin, the slowest gates and
 # buffers take the next faster flavour, up to three a path, provided
-# each keeps twice the hold margin at the fast corner. The cells are
-# chosen from the timing before any swap, in one round, because this
-# session's timer read setup wrongly once cells had been swapped
-# (eco-3, section 5 of its record).
+# each keeps twice the hold margin at the fast corner. The cells of a
+# round are chosen from the timing before any of its swaps; the design
+# is timed again after each round, and up to four rounds run, so that a
+# cell can go from R to SL. A round that leaves the worst setup slack
+# more than 1 ps worse is undone and ends the step. (Eco-3 saw this
+# session's timing read setup wrongly after swaps, so that stage chose
+# in one round only; on eco-5's 10_final, swapping 34 cells of the nine
+# worst paths read -1.3 ps here and -1.3 ps in a fresh session from the
+# written database, runs/eco_6.rst.)
 
 set vt_setup_margin   10.0
 set vt_setup_per_path 3
+set vt_setup_rounds   4
 
-set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
-             -endpoint_path_count 1 -slack_max $vt_setup_margin]
-# The paths go stale at the next slack query, so their cells' delays
-# are read out first.
-set path_delays {}
-foreach path $paths {
-  set previous ""
-  set delays {}
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"} {
-      lappend delays [list $pin [expr {$arrival - $previous}]]
-    }
-    set previous $arrival
-  }
-  lappend path_delays $delays
+proc worst_setup {} {
+  return [sta::worst_slack -max -corner slow]
 }
-set candidates {}
-foreach delays $path_delays {
-  set taken 0
-  foreach entry [lsort -real -decreasing -index 1 $delays] {
-    if {$taken >= $vt_setup_per_path} {
+proc worst_hold {} {
+  return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= $vt_setup_rounds} {incr round} {
+  set before [worst_setup]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $vt_setup_margin]
+  # The paths go stale at the next slack query, so their cells' delays
+  # are read out first.
+  set path_delays {}
+  foreach path $paths {
+    set previous ""
+    set delays {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output"} {
+        lappend delays [list $pin [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    lappend path_delays $delays
+  }
+  set candidates {}
+  foreach delays $path_delays {
+    set taken 0
+    foreach entry [lsort -real -decreasing -index 1 $delays] {
+      if {$taken >= $vt_setup_per_path} {
+        break
+      }
+      set pin [lindex $entry 0]
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set sta_inst [get_cells -of $pin]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {[$inst isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set parts [flavour_of [[$inst getMaster] getName]]
+      if {$parts eq {} || ![dict exists $faster [lindex $parts 1]]} {
+        continue
+      }
+      if {[output_slack $sta_inst min] < 2 * $vt_hold_margin} {
+        continue
+      }
+      dict set candidates [$inst getName] [list $inst [lindex $parts 1] [dict get $faster [lindex $parts 1]]]
+      incr taken
+    }
+  }
+  set swapped 0
+  foreach entry [dict values $candidates] {
+    lassign $entry inst old new
+    incr swapped [swap_flavour $inst $new]
+  }
+  set after [worst_setup]
+  puts [format "VT setup round %d: %d endpoints under %.1f ps, %d cells swapped, worst setup %.1f -> %.1f ps" \
+    $round [llength $paths] $vt_setup_margin $swapped $before $after]
+  if {$swapped > 0 && $after < $before - 1.0} {
+    foreach entry [dict values $candidates] {
+      lassign $entry inst old new
+      swap_flavour $inst $old
+    }
+    puts "VT setup round $round undone: worst setup [format %.1f [worst_setup]] ps"
+    break
+  }
+  incr setup_swaps $swapped
+  if {$swapped == 0} {
+    break
+  }
+}
+puts "VT setup: $setup_swaps cells swapped in all, worst setup [format %.1f [worst_setup]] ps"
+
+# ------------------------------------------------------------------
+# Clock skew on the last setup misses
+# ------------------------------------------------------------------
+# Where setup still fails, the clock paths of the worst path's two
+# registers are tried one cell at a time, from the register up, among
+# the cells that the two paths do not share: a launch-side cell one
+# flavour faster, a capture-side cell one flavour slower. A swap stays
+# only if the worst setup slack of the design rises by more than 0.5 ps
+# and the worst hold slack at both corners stays at the hold margin or
+# above; otherwise it is undone. Eco-5's worst path was launched 88 ps
+# after it was captured (588.6 against 500.2 ps at SS), behind three
+# balancing buffers of flavour L.
+
+set vt_skew_levels 4
+set vt_skew_trials 40
+set skew_swaps 0
+set skew_trials 0
+set skew_tried {}
+while {$skew_trials < $vt_skew_trials && [worst_setup] < 0.0} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] 0]
+  set launch [get_property $path startpoint]
+  set capture [get_property $path endpoint]
+  set launch_cells {}
+  set capture_cells {}
+  if {![get_property $launch is_port]} {
+    set reg [sta::sta_to_db_inst [get_cells -of $launch]]
+    set clk [$reg findITerm CLK]
+    if {$clk ne "NULL"} {
+      set launch_cells [clock_path_cells $clk]
+    }
+  }
+  if {![get_property $capture is_port]} {
+    set reg [sta::sta_to_db_inst [get_cells -of $capture]]
+    set clk [$reg findITerm CLK]
+    if {$clk ne "NULL"} {
+      set capture_cells [clock_path_cells $clk]
+    }
+  }
+  set shared {}
+  foreach inst $launch_cells {
+    if {$inst in $capture_cells} {
+      lappend shared $inst
+    }
+  }
+  set trials {}
+  foreach inst [lrange $launch_cells 0 [expr {$vt_skew_levels - 1}]] {
+    if {$inst ni $shared} {
+      lappend trials [list $inst $faster]
+    }
+  }
+  foreach inst [lrange $capture_cells 0 [expr {$vt_skew_levels - 1}]] {
+    if {$inst ni $shared} {
+      lappend trials [list $inst $slower]
+    }
+  }
+  set improved 0
+  foreach trial $trials {
+    lassign $trial inst step
+    set parts [flavour_of [[$inst getMaster] getName]]
+    if {$parts eq {} || ![dict exists $step [lindex $parts 1]] ||
+        [dict exists $skew_tried [$inst getName]]} {
+      continue
+    }
+    dict set skew_tried [$inst getName] 1
+    if {[incr skew_trials] > $vt_skew_trials} {
       break
     }
-    set pin [lindex $entry 0]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
-      continue
+    set old [lindex $parts 1]
+    set setup_before [worst_setup]
+    swap_flavour $inst [dict get $step $old]
+    set setup_after [worst_setup]
+    set hold_after [worst_hold]
+    if {$setup_after > $setup_before + 0.5 && $hold_after >= $vt_hold_margin} {
+      incr skew_swaps
+      set improved 1
+      puts [format "VT skew %s kept: worst setup %.1f -> %.1f ps, worst hold %.1f ps" \
+        [$inst getName] $setup_before $setup_after $hold_after]
+      break
     }
-    set sta_inst [get_cells -of $pin]
-    set inst [sta::sta_to_db_inst $sta_inst]
-    if {[$inst isBlock] || [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set parts [flavour_of [[$inst getMaster] getName]]
-    if {$parts eq {} || ![dict exists $faster [lindex $parts 1]]} {
-      continue
-    }
-    if {[output_slack $sta_inst min] < 2 * $vt_hold_margin} {
-      continue
-    }
-    dict set candidates [$inst getName] [list $inst [dict get $faster [lindex $parts 1]]]
-    incr taken
+    swap_flavour $inst $old
+    puts [format "VT skew %s undone: worst setup %.1f -> %.1f ps, worst hold %.1f ps" \
+      [$inst getName] $setup_before $setup_after $hold_after]
+  }
+  if {!$improved} {
+    break
   }
 }
-set setup_swaps 0
-foreach entry [dict values $candidates] {
-  incr setup_swaps [swap_flavour {*}$entry]
-}
-puts "VT setup: [llength $paths] endpoints under $vt_setup_margin ps, $setup_swaps cells swapped"
+puts [format "VT skew: %d clock cells swapped in %d trials, worst setup %.1f ps" \
+  $skew_swaps $skew_trials [worst_setup]]
 
 # ------------------------------------------------------------------
 # Hold at the fast corner
@@ -346,10 +469,12 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
-# No slack is reported here. After the swaps this session's timing read
-# setup about 1 ns short at both corners, where the written database,
-# loaded afresh with the same parasitics, reads +6.4 ps at SS (eco-3).
-puts "VT swaps: $setup_swaps for setup, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps for clock-pin slew, $port_swaps for port skew"
+# Eco-3 saw this session's timing read setup about 1 ns short at both
+# corners after the swaps, where the written database, loaded afresh
+# with the same parasitics, read +6.4 ps at SS. The figure below is the
+# session's own; sign-off's run on the written database decides.
+report_slack "after the swaps"
+puts "VT swaps: $setup_swaps for setup, $skew_swaps for clock skew, $hold_swaps for hold, $slew_swaps for slew, $clock_swaps for clock-pin slew, $port_swaps for port skew"
 
 # ------------------------------------------------------------------
 # Database and views

@@ -225,23 +225,35 @@ puts "VT setup: $setup_swaps cells swapped in all, worst setup [format %.1f [wor
 # ------------------------------------------------------------------
 # Clock skew on the last setup misses
 # ------------------------------------------------------------------
-# Where setup still fails, the clock paths of the worst path's two
-# registers are tried one cell at a time, from the register up, among
-# the cells that the two paths do not share: a launch-side cell one
-# flavour faster, a capture-side cell one flavour slower. A swap stays
-# only if the worst setup slack of the design rises by more than 0.5 ps
-# and the worst hold slack at both corners stays at the hold margin or
-# above; otherwise it is undone. Eco-5's worst path was launched 88 ps
-# after it was captured (588.6 against 500.2 ps at SS), behind three
-# balancing buffers of flavour L.
+# While the worst setup slack is under vt_skew_target (a guard band of
+# 3 ps; sign-off read the same setup as this stage on eco-5, see
+# runs/eco_6.rst), the clock paths of the worst path's two registers
+# are tried one cell at a time, from the register up, among the cells
+# that the two paths do not share: a launch-side cell one flavour
+# faster, a capture-side cell one flavour slower. A swap stays only if
+# the worst setup slack of the design rises by more than 0.5 ps and the
+# worst hold slack at both corners stays at the hold margin or above
+# (or, where it was already under it, gets no worse); otherwise it is
+# undone. Eco-5's worst path was launched 88 ps after it was captured
+# (588.6 against 500.2 ps at SS), behind three balancing buffers of
+# flavour L. On eco-5's 9_eco, with the setup rounds done (+0.6 ps),
+# two leaf buffers swapped here took setup to +3.9 ps.
 
+set vt_skew_target 3.0
 set vt_skew_levels 4
 set vt_skew_trials 40
 set skew_swaps 0
 set skew_trials 0
 set skew_tried {}
-while {$skew_trials < $vt_skew_trials && [worst_setup] < 0.0} {
-  set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1] 0]
+while {$skew_trials < $vt_skew_trials && [worst_setup] < $vt_skew_target} {
+  # One path per group comes back; the worst of them is the one wanted
+  set path ""
+  foreach candidate [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
+                       -endpoint_path_count 1] {
+    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
+      set path $candidate
+    }
+  }
   set launch [get_property $path startpoint]
   set capture [get_property $path endpoint]
   set launch_cells {}
@@ -291,10 +303,11 @@ while {$skew_trials < $vt_skew_trials && [worst_setup] < 0.0} {
     }
     set old [lindex $parts 1]
     set setup_before [worst_setup]
+    set hold_before [worst_hold]
     swap_flavour $inst [dict get $step $old]
     set setup_after [worst_setup]
     set hold_after [worst_hold]
-    if {$setup_after > $setup_before + 0.5 && $hold_after >= $vt_hold_margin} {
+    if {$setup_after > $setup_before + 0.5 && $hold_after >= min($hold_before, $vt_hold_margin)} {
       incr skew_swaps
       set improved 1
       puts [format "VT skew %s kept: worst setup %.1f -> %.1f ps, worst hold %.1f ps" \

@@ -60,6 +60,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# A stage that fails after writing its database must not leave it
+# behind as if it were finished
+.DELETE_ON_ERROR:
+
 # ------------------------------------------------------------------
 # Synthesis (ORFS)
 # ------------------------------------------------------------------
@@ -275,8 +279,8 @@ own-checks: $(FINAL).odb
 views: $(FINAL).odb
 	VIEW_STAGE=10_final VIEW_CORNER=slow $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_slow.log
 	VIEW_STAGE=10_final VIEW_CORNER=fast $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_fast.log
-	python3 scripts/check_views.py $(BUILD)/cholesky_precoder_slow.lib \
-	  $(BUILD)/cholesky_precoder_fast.lib $(BUILD)/cholesky_precoder.lef 2>&1 | tee $(LOGS)/check_views.log
+	python3 scripts/check_views.py $(BUILD)/handoff/cholesky_precoder_slow.lib \
+	  $(BUILD)/handoff/cholesky_precoder_fast.lib $(BUILD)/handoff/cholesky_precoder.lef 2>&1 | tee $(LOGS)/check_views.log
 
 signoff: $(FINAL).odb
 	@status=0; \

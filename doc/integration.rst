@@ -13,7 +13,8 @@ Cholesky precoder hard macro: integration notes
 The macro is an L-shaped block whose north-east quarter is left to the
 channel estimator. It is delivered as GDS, LEF abstract, Liberty timing
 views at SS and FF, the final netlist, SPEF and the SDC of each mode, all
-built by ``make handoff``. Its outline is fixed at RTL freeze and given in
+built by ``make views`` (build/flow/handoff/ for the Liberty views and
+the LEF; build/flow/10_final.* for the rest). Its outline is fixed at RTL freeze and given in
 the README with the run that produced it.
 
 2 Pins

@@ -25,6 +25,13 @@ if {![info exists corner_suffix($corner)]} {
 set suffix $corner_suffix($corner)
 set abstract_bloat 8
 
+# The views go to a folder of their own: KLayout's DEF reader loads
+# every LEF in the DEF's folder, so an abstract LEF beside the stages'
+# DEF files stops the GDS of any stage built after it (eco-6, whose
+# 9_eco GDS met the abstract that eco-5's views had left there)
+set views_dir $build/handoff
+file mkdir $views_dir
+
 define_corners $corner
 foreach {tag flavour} $vt_files {
   foreach pattern [list AO_${flavour}_${suffix}_nldm_211120.lib.gz \
@@ -51,14 +58,14 @@ source $platform_dir/setRC.tcl
 read_spef $build/$stage.spef
 
 write_timing_model -library_name cholesky_precoder_$corner \
-  -cell_name cholesky_precoder $build/cholesky_precoder_$corner.lib
-puts "HANDOFF wrote $build/cholesky_precoder_$corner.lib"
+  -cell_name cholesky_precoder $views_dir/cholesky_precoder_$corner.lib
+puts "HANDOFF wrote $views_dir/cholesky_precoder_$corner.lib"
 
 if {$corner eq "slow"} {
   # Obstructions follow the shapes, merged over a few pitches, so that
   # the notch and the empty M8 and M9 stay free for the chip; covering
   # each used layer whole (-bloat_occupied_layers) would block both.
-  write_abstract_lef -bloat_factor $abstract_bloat $build/abstract_raw.lef
+  write_abstract_lef -bloat_factor $abstract_bloat $views_dir/abstract_raw.lef
   # The writer blocks the die box outside the L, the notch, on every
   # layer, merged with the shapes next to it. The notch holds the
   # channel estimator, so every obstruction is clipped to the L: the
@@ -68,8 +75,8 @@ if {$corner eq "slow"} {
   source $build/outline.tcl
   set notch_x [expr {$outline_width / 2}]
   set notch_y [expr {$outline_height / 2}]
-  set input [open $build/abstract_raw.lef]
-  set output [open $build/cholesky_precoder.lef w]
+  set input [open $views_dir/abstract_raw.lef]
+  set output [open $views_dir/cholesky_precoder.lef w]
   set clipped 0
   set in_obs 0
   while {[gets $input line] >= 0} {
@@ -100,5 +107,5 @@ if {$corner eq "slow"} {
   if {$clipped == 0} {
     error "handoff: no obstruction of the notch found in the abstract"
   }
-  puts "HANDOFF wrote $build/cholesky_precoder.lef ($clipped obstructions clipped to the L)"
+  puts "HANDOFF wrote $views_dir/cholesky_precoder.lef ($clipped obstructions clipped to the L)"
 }

@@ -12,9 +12,10 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOORPLAN_BOX ?=
 # Routing of the routed ECO stage: full or changed (flow/eco_route.tcl)
 ECO_ROUTE_MODE ?= full
-# Routed stage that the flavour swaps start from: 8_final, or 9_eco
-# after a routed ECO (make eco VT_FROM=9_eco final)
-VT_FROM ?= 8_final
+# Routed stage that the flavour swaps start from: 9_eco, after the
+# routed ECO (the signed-off layout, runs/eco_6.rst), or 8_final, to
+# swap on the first route without the ECO
+VT_FROM ?= 9_eco
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_BUILD   := $(abspath $(BUILD))

@@ -5,13 +5,13 @@
 # set of pin shapes, and differ only in the implant layers, so a swap
 # keeps every wire. This stage mends the last small setup, hold, slew
 # and clock misses of the routed design that way, and writes 10_final.
-# VT_FROM names the routed stage: 8_final (the flow's default) or
-# 9_eco (after a routed ECO, eco.tcl with ECO_AT=routed).
+# VT_FROM names the routed stage: 9_eco (after the routed ECO,
+# eco_routed.tcl; the Makefile's default) or 8_final (the first route).
 
 source $::env(PROJECT_ROOT)/flow/open.tcl
 source $::env(PROJECT_ROOT)/flow/clock_paths.tcl
 
-set vt_from 8_final
+set vt_from 9_eco
 if {[info exists ::env(VT_FROM)]} {
   set vt_from $::env(VT_FROM)
 }

@@ -241,6 +241,26 @@ that decided something have a record of their own below the table.
      - -6.8 (flow, FF, global route)
      - congestion after repair (GRT-0115)
      - not routed
+   * - vt-5b
+     - a47a775, eco-5's 9_eco, flavour swaps of 080e42b (setup in timed rounds) in a scratch folder
+     - 10_final; sign-off run of slack and clocks only
+     - as eco-5
+     - not read
+     - +0.6 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - +5.0 (sign-off, func, FF)
+     - as eco-5
+     - as eco-5
+   * - eco-6
+     - a47a775, route-5's 8_final, routed ECO with split clock leaves and flavour swaps in rounds (3006d0b)
+     - 10_final; own checks and the whole sign-off run: SIGNOFF PASS (runs/eco_6.rst)
+     - 116,463 (SLVT count's total)
+     - 16,101 (sign-off)
+     - +3.5 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - +6.4 (sign-off, func, FF)
+     - none (no congestion warning)
+     - 0 markers (1 h 18 min at 10 threads, 30.4 GB)
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -277,5 +297,8 @@ Records:
 - :doc:`route_3`
 - :doc:`route_4`
 - :doc:`route_5`
+- :doc:`eco_5`
+- :doc:`route_6`
+- :doc:`eco_6`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

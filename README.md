@@ -9,60 +9,56 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run eco-5](doc/img/routed.png)
+![Routed design, run eco-6](doc/img/routed.png)
 
-The picture is the routed and filled database of run eco-5 (10_final
+The picture is the routed and filled database of run eco-6 (10_final
 of its build folder), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
-**Status: not signed off.** The current RTL (commit a47a775; the later
-commits change only comments in rtl/) was built on 2026-12-27 from an
-empty build folder as route-5 (the flow with the balanced clock tree),
-routed, then taken through the routed ECO as run eco-5 and judged by
-the whole `signoff run` on eco-5's 10_final: SIGNOFF FAIL with 26 checks
-passing, slack and clocks open under their pending rows, and
-electrical failing only because its pending row had nothing left under
-it (the row is removed). Setup misses by 8.0 ps at SS on 4 endpoints,
-and 14 register clock pins, all write-data registers of factor bank 0,
-exceed 60 ps of slew at TT (worst 101.2 ps). Hold, slew, port skew, IR
-drop and every other check pass (runs/eco_5.rst). Route-5's own
-10_final read -11.4 ps of setup, a 2.0 ps hold miss at FF and 45 slew
-pins in a partial sign-off run (runs/route_5.rst).
+**Status: SIGNOFF PASS.** The whole `signoff run` on run eco-6's
+10_final ended `SIGNOFF PASS cholesky_precoder: 29 passed; not
+applicable: frozen, antenna, levels, faults, record`, with signoff/pending
+empty (runs/eco_6.rst). The layout is the current RTL (commit a47a775;
+later commits change only comments in rtl/) built as route-5 from an
+empty build folder on 2026-12-27, then taken through the routed ECO of
+the flow of commit 3006d0b: eco.tcl's repair, the split of the clock
+leaves still over the clock-pin slew limit, a second detailed route,
+and flavour swaps in timed rounds. The project's own bus-length check
+still fails on it (see Open).
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-All come from the whole sign-off run of `make THREADS=8 VT_FROM=9_eco
-signoff SIGNOFF_FLAGS="-j 12 --record"` on run eco-5's 10_final
-(runs/eco_5.rst): the current RTL (commit a47a775) laid out by the flow
-of commit dc322bb from an empty build folder (route-5, then the routed
-ECO), unless the source column says otherwise. The project's own checks
-ran in the same command on the same database.
+All come from `make THREADS=10 signoff SIGNOFF_FLAGS="-j 12 --record"`
+with the flow of commit 3006d0b on run eco-6's 10_final (runs/eco_6.rst,
+section 7; the same command with the flow of b688c24 gave every item
+the same), unless the source column says otherwise. The project's own
+checks ran in the same command on the same database.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS -8.0 ps at SS (4 of 27,511 endpoints, TNS -17.1 ps); +115.4 ps at TT, +158.1 ps at FF | signoff slack, eco-5 10_final |
-| Hold | met at SS and FF | WNS +9.7 ps at SS, +15.4 ps at TT, +5.0 ps at FF | signoff slack, eco-5 10_final |
-| Shift mode | setup and hold met at 100 MHz | setup +79.6 ps at SS (a port path); hold +5.0 ps at FF | signoff slack, eco-5 10_final |
-| Slew | 320 ps at SS (Liberty limit) | passes at every corner in both modes | signoff electrical, eco-5 10_final |
+| Clock, core_clk | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV | setup WNS +3.5 ps at SS; +112.5 ps at TT, +154.7 ps at FF | signoff slack, eco-6 10_final |
+| Hold | met at SS and FF | WNS +9.4 ps at SS, +15.3 ps at TT, +6.4 ps at FF | signoff slack, eco-6 10_final |
+| Shift mode | setup and hold met at 100 MHz | setup +80.7 ps at SS (a port path); hold +6.4 ps at FF | signoff slack, eco-6 10_final |
+| Slew | 320 ps at SS (Liberty limit) | passes at every corner in both modes (worst 304.6 ps at SS) | signoff electrical, eco-6 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the final netlist (20 of 20) | bench; gatesim, eco-5 10_final |
+| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the final netlist (20 of 20) | bench; gatesim, eco-6 10_final |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes (13,390 of 13,410 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | equiv, rtl, eco-5 10_final |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes (13,390 of 13,410 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | equiv, rtl, eco-6 10_final |
 | Crossings | every crossing by a listed scheme | passes | crossings |
-| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 34.7 ps at SS, passes; clock-pin slew 101.2 ps at TT, 14 of 13,294 pins over (factor bank 0's write-data registers) | signoff clocks, eco-5 10_final |
-| Routing | no marker; signals on M1 to M7 | 0 markers after detailed routing (route-5: 1 h 12 min at 12 threads; eco-5's second route: 1 h 23 min at 10 threads), signals on M2 to M7; LVS by connectivity passes | routing, lvs |
-| DRC | no judged marker | passes (66,249 markers in 17 rules that stock blocks break too, not judged) | signoff drc |
+| Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 35.6 ps at SS; clock-pin slew 50.4 ps at TT (factors.bank[0].macro.wdata[34]), no pin over | signoff clocks, eco-6 10_final |
+| Routing | no marker; signals on M1 to M7 | 0 markers after detailed routing (route-5: 1 h 12 min at 12 threads; eco-6's second route: 1 h 18 min at 10 threads), signals on M2 to M7; LVS by connectivity passes | routing, lvs |
+| DRC | no judged marker | passes (66,330 markers in 17 rules that stock blocks break too, not judged) | signoff drc |
 | Outline | L, box 1.6:1, north-east quarter notched | 326.160 x 204.120 um (66,576 um2 box, 49,932 um2 L) | signoff size; runs/rtl_freeze.rst |
-| Utilization of the L | 46% at start | 45.9% from the netlist | check_floorplan, eco-5 |
-| Cells | about 50,000 | 116,458 placed at the end, 102,522 from synthesis (94,284 logic cells, buffers and ties aside) | signoff figures and size |
-| SLVT share | at most 35% of instances | 6.24% | check_slvt, eco-5 |
-| Scan | eight chains, balanced within 10% | 8 chains of 1,655 to 1,662 flops, one lockup latch; the floorplan check passes them on 10_final; the scan flush passes (0 of 783 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush, eco-5 |
-| Static IR drop | 3% per rail | 2.54% on VDD, 2.57% on VSS (18.0 mV); 82.81 mW in the workload | signoff ir and power |
-| Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 3.758 (factor bank 3's rd_out[25]); route-4: 5 of 8, worst 4.11 | check_bus_length, eco-5 |
+| Utilization of the L | 46% at start | 45.9% from the netlist | check_floorplan, eco-6 |
+| Cells | about 50,000 | 116,463 placed at the end, 102,522 from synthesis (94,284 logic cells, buffers and ties aside) | signoff figures and size |
+| SLVT share | at most 35% of instances | 6.25% | check_slvt, eco-6 |
+| Scan | eight chains, balanced within 10% | 8 chains of 1,655 to 1,662 flops, one lockup latch; the floorplan check passes them on 10_final; the scan flush passes (0 of 783 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush, eco-6 |
+| Static IR drop | 3% per rail | 2.54% on VDD, 2.56% on VSS (17.9 mV); 82.81 mW in the workload | signoff ir and power |
+| Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 3.724 (factor bank 3's rd_out[25]); eco-5: 5 of 8, worst 3.758 | check_bus_length, eco-6 |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; one Liberty view per corner, each in its own session; the abstract LEF leaves the notch free; check_views passes | make views, scripts/check_views.py |
 
 ## What is closed and what is open
@@ -73,61 +69,54 @@ Closed:
   table (doc/), with every finding tied to a run.
 - Bit-exact reference model and vectors. The full RTL passes all ten bench
   runs, coverage and the mutant bar, and gate simulation passes on
-  eco-5's synthesized and final netlists.
+  eco-6's synthesized and final netlists.
 - RTL freeze at commit a47a775, with the outline it gives; reopened once,
   from 754baff, for the rtl check (runs/rtl_freeze.rst). The rtl check
-  passes every item on eco-5's 10_final.
+  passes every item on eco-6's 10_final.
 - The flow from committed scripts through synthesis, the L floorplan
   with soft blockages behind the banks' back edges, power grid, scan-flop
   swap with eight stitched chains, placement, clock trees balanced from
   timed arrivals, timing repair at both corners and in both modes, the
   repairs found on earlier routed layouts (6_3_fix), global and detailed
   routing on M2 to M7 to zero markers, fill, DEF and GDS, the routed ECO
-  (make eco), flavour swaps (10_final), and the hand-off views (Liberty
-  at each corner, abstract LEF).
+  with its split clock leaves (make eco), flavour swaps in timed rounds
+  with a clock-skew step (10_final), and the hand-off views (Liberty at
+  each corner, abstract LEF).
+- Sign-off: every check of `signoff run` passes on eco-6's 10_final
+  (SIGNOFF PASS, 29 checks; the kit has no antenna rules, and frozen,
+  levels, faults and record have nothing to judge), in both modes and at
+  every corner: setup +3.5 ps at SS, hold +6.4 ps at FF, clock-pin slew
+  50.4 ps at TT, port skew 35.6 ps, IR drop 2.56% (runs/eco_6.rst,
+  runs/signoff.csv).
 - A rebuild from an empty build folder: on 2026-12-27 every stage of
   route-5 was built by `make` from the committed files (synthesis to
   10_final, identical figures to the earlier route-5 at every stage it
-  had reached), and `make VT_FROM=9_eco signoff` ran the views, the own
-  checks and the whole sign-off run on eco-5 to its end.
-- Sign-off checks that pass on eco-5's 10_final: lock, rebuilt, size,
-  grid, structure, placement, design, bench, coverage, crossings, equiv,
-  macros, lvs, parasitics, corners, gatesim, constrained, exceptions,
-  sdc, routing, mutants, power, drc, goals, ir, rtl and electrical (slew,
-  capacitance; its pending row is removed) (runs/signoff.csv). The kit
-  has no antenna rules, so antenna does not apply.
-- Hold at every corner and in both modes (+5.0 ps at FF), port skew
-  (34.7 ps at SS), static IR drop (2.57%) and the SLVT share (6.24%) on
-  eco-5.
+  had reached). Eco-6 started from that build's 8_final.
 
 Open:
 
-- Setup at SS on eco-5: -8.0 ps on 4 endpoints (TNS -17.1 ps). The
-  worst path runs from lane B's select_b[3], a free register clocked at
-  588.6 ps behind the balancing chains, into a register behind the
-  largest clock gate, clocked at 500.2 ps; its data path takes 884 ps.
-  The routed ECO's repair read +3.0 ps on route-5's wires, and the
-  second route took 29.7 ps of it back (runs/eco_5.rst).
-- Clock-pin slew at TT on eco-5: 101.2 ps at 14 write-data registers of
-  factor bank 0 (limit 60 ps), which stand along the bank's 84 um pin
-  edge. Moving and upsizing their leaf drivers does not suffice; the
-  split of such a leaf over a copy of its driver exists on branch route6
-  and was not run on this layout (runs/route_6.rst).
 - The read buses of five of the eight banks exceed 1.3 times their
-  Manhattan distance on eco-5 (worst 3.758, factor bank 3's rd_out[25]).
-  The detours come from loads behind the last bank of each row, which
-  the soft blockages leave open. Route-6 blocked the factor row's last
-  back: placement came out 40 ps worse and global routing worse than
-  route-5's, with a hold miss at FF and slew misses on clock-balancing
-  chains, so it was not routed (runs/route_6.rst).
-- The session that makes the flavour swaps (flow/eco_vt.tcl) reads
-  setup about 1 ns short after them, while the written database, loaded
-  afresh, reads the same setup as sign-off (eco-3: +6.4 ps), so the
-  stage picks every setup swap from the timing before any swap and
-  prints no slack after the swaps. The cause in the timer's incremental
-  update was not found.
-- `make signoff` rebuilds 10_final from 8_final unless VT_FROM=9_eco is
-  given after a routed ECO (the setting is part of the stage's hash).
+  Manhattan distance on eco-6 (worst 3.724, factor bank 3's rd_out[25];
+  the project's own check, not a sign-off item). The detours come from
+  loads behind the last bank of each row, which the soft blockages
+  leave open. Route-6 blocked the factor row's last back: placement
+  came out 40 ps worse and global routing worse than route-5's, with a
+  hold miss at FF and slew misses on clock-balancing chains, so it was
+  not routed (runs/route_6.rst).
+- Setup passes with 3.5 ps at SS. The worst path is launched 117 ps
+  after it is captured: the balanced tree clocks its free register
+  behind six balancing buffers (621.5 ps at SS) and the capturing one
+  behind the largest clock gate (504.3 ps). The second route of each
+  routed ECO took back most of the repair's estimate (eco-6: +3.0 ps
+  before, -25.1 ps after), and the flavour swaps made up the rest
+  (runs/eco_6.rst).
+- Eco-6's build folder reached 9_eco in two steps: the stage routed and
+  wrote its database, stopped in its GDS step on an abstract LEF that an
+  earlier `make views` had left in the build folder, and its remaining
+  steps (views, extraction) were run by hand on that database. The flow
+  now writes the views to build/flow/handoff and deletes a failed
+  stage's database; a build from an empty folder runs the stage whole,
+  which was not repeated for eco-6.
 - The balanced tree adds 814 buffers and sets every register near the
   latest branch (about 590 ps at SS with placement wires); it balances
   with placement wires, and at global routing the largest branch came
@@ -138,7 +127,13 @@ Open:
 - Routing only the nets that an ECO changes stopped with DRT-1231 (a
   pin without an access point, on a net that was not changed) in a
   probe on route-2 and in eco-2, so an ECO routes the whole design
-  again.
+  again (1 h 18 min at 10 threads on eco-6).
+- Eco-3 saw the flavour-swap session read setup about 1 ns short after
+  swaps; with the OpenROAD installed now, a probe on eco-5 read the
+  same slack in the session and from the written database, and the
+  stage times the design after each round. The round that leaves setup
+  more than 1 ps worse is undone, which guards against a misreading,
+  but the eco-3 fault itself was not explained.
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
@@ -148,9 +143,6 @@ Open:
   HOME unset, 2026-12-27; it passed), over its 20-minute aim, because it
   synthesizes and places the full design (synthesis alone took 18
   minutes at 12 threads that day).
-- Route-5's own sign-off run on its 10_final was stopped after 30
-  minutes to keep memory for eco-5's route beside it; its figures are
-  those of the checks that had ended (runs/route_5.rst).
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script
@@ -163,10 +155,10 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation and the merged-register proof |
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
 | `make finish` | The flow through clock trees, the repairs found on routed layouts (6_3_fix: flow/eco.tcl with ECO_AT=cts), global routing and repair (7_1_groute), detailed routing (7_route), fill and GDS (build/flow/8_final.*) |
-| `make final` | Threshold-flavour swaps on the routed database for the last setup, hold, slew, clock-pin slew and port-skew misses, with no wire changed, then DEF, netlist and GDS (build/flow/10_final.*) |
-| `make eco` | Only where a miss needs new wires: repair on the routed database (9_1_eco: flow/eco.tcl with ECO_AT=routed), then routing, fill and GDS again (build/flow/9_eco.*); `make final VT_FROM=9_eco` then swaps on that |
-| `make views` | The hand-off views of 10_final: Liberty at SS and at FF, each in an OpenROAD session of its own, and the abstract LEF clipped to the L (flow/handoff.tcl), then scripts/check_views.py |
-| `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`), and VT_FROM=9_eco judges the routed ECO's result |
+| `make eco` | Repair on the routed database (9_1_eco: flow/eco_routed.tcl, which runs flow/eco.tcl with ECO_AT=routed and then splits clock leaves still over the clock-pin slew limit), then routing of the whole design again, fill and GDS (build/flow/9_eco.*) |
+| `make final` | Threshold-flavour swaps on the routed ECO's database (VT_FROM=9_eco, the default; VT_FROM=8_final swaps on the first route instead): setup in up to four timed rounds, a clock-skew step, then hold, slew, clock-pin slew and port skew, with no wire changed; DEF, netlist and GDS (build/flow/10_final.*) |
+| `make views` | The hand-off views of 10_final: Liberty at SS and at FF, each in an OpenROAD session of its own, and the abstract LEF clipped to the L (flow/handoff.tcl), in build/flow/handoff, then scripts/check_views.py |
+| `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`) |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |
 | `scripts/run_bench.sh` | The ten bench runs in Verilator without signoff |
@@ -174,7 +166,8 @@ of its own; signoff's clocks check judges clock-pin slew.
 
 `make signoff` runs outside CI. From an empty build folder, route-5 and
 eco-5 with its sign-off took about five hours of wall time on
-2026-12-27 (15 cores, 47 GB). CI itself took
+2026-12-27 (15 cores, 47 GB); eco-6's ECO stages and sign-off took
+about two and a half hours on top of route-5's 8_final. CI itself took
 2,124 s on commit 2e0137b, most of it synthesis and placement, which is
 over its 20-minute aim.
 
@@ -194,7 +187,7 @@ folder; every result rebuilds from the committed files.
 | `scripts/scan_flush.sh` | A pattern shifted through all eight chains of the final netlist |
 | `scripts/four_state_sim.sh` | No control output unknown after reset, in Icarus |
 | `scripts/feed_points.tcl` | Generates the feed points that the IR analysis uses |
-| `scripts/congestion_picture.py` | Routed wire density map from a DEF (doc/img/congestion.png for eco-5's 10_final: 2,013 tiles of 5 um, worst 40.8% of tracks, none above 70%) |
+| `scripts/congestion_picture.py` | Routed wire density map from a DEF (doc/img/congestion.png for eco-6's 10_final: 2,013 tiles of 5 um, worst 41.0% of tracks, none above 70%) |
 | `scripts/check_views.py` | The hand-off views against each other: LEF pins in both Liberty views, the same arcs, every delay arc at least 5% faster at FF, no obstruction in the notch |
 | `scripts/merged_sign_bits.sh` | Proves that the tree bits the substitution MAC drops before its registers equal the sign bit it keeps |
 

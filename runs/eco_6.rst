@@ -182,7 +182,13 @@ The own checks: floorplan check, SLVT share (7,274 of 116,463 cells,
 flops), four-state simulation (0 of 2,628 samples unknown) and feed
 points pass; the bus-length check fails as on eco-5, 5 of 8 buses over
 1.3 times their Manhattan distance, worst 3.724 at factor bank 3's
-rd_out[25].
+rd_out[25]. A copy of scripts/check_bus_length.tcl that prints every bit
+over the limit (run once by hand, not committed) listed 61 bits: 12,
+19, 10 and 15 of factor banks 0 to 3 and 5 of channel bank 2. The
+farthest load of 41 of them stands at x = 130 to 140 um, just east of
+factor bank 3's back edge (the macro spans x = 113.3 to 130.1 um with
+its pins on the west edge), mostly AO21 cells of the read multiplexers;
+the worst bit's path runs 79.0 um for 21.2 um of Manhattan distance.
 
 The whole sign-off run took 25 minutes and ended::
 

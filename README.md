@@ -97,9 +97,12 @@ Open:
 
 - The read buses of five of the eight banks exceed 1.3 times their
   Manhattan distance on eco-6 (worst 3.724, factor bank 3's rd_out[25];
-  the project's own check, not a sign-off item). The detours come from
-  loads behind the last bank of each row, which the soft blockages
-  leave open. Route-6 blocked the factor row's last back: placement
+  the project's own check, not a sign-off item): 61 bits in all, 56 of
+  them of the four factor banks. For 41 of the 61 the farthest load
+  stands 0 to 10 um east of factor bank 3's back edge (x = 130 um),
+  mostly AO21 cells of the read multiplexers, which the routes reach
+  around the macro from pins on its west edge (factor banks 2 and 3
+  alike). The soft blockages behind the banks leave that strip open. Route-6 blocked the factor row's last back: placement
   came out 40 ps worse and global routing worse than route-5's, with a
   hold miss at FF and slew misses on clock-balancing chains, so it was
   not routed (runs/route_6.rst).

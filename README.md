@@ -142,7 +142,7 @@ Open:
   factor pipeline dominate.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- CI took 2,124 s (`.ci/run` on a fresh clone of commit 2e0137b with
+- CI took 2,255 s (`.ci/run` on a fresh clone of commit f709cb3 with
   HOME unset, 2026-12-27; it passed), over its 20-minute aim, because it
   synthesizes and places the full design (synthesis alone took 18
   minutes at 12 threads that day).
@@ -171,7 +171,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 eco-5 with its sign-off took about five hours of wall time on
 2026-12-27 (15 cores, 47 GB); eco-6's ECO stages and sign-off took
 about two and a half hours on top of route-5's 8_final. CI itself took
-2,124 s on commit 2e0137b, most of it synthesis and placement, which is
+2,255 s on commit f709cb3, most of it synthesis and placement, which is
 over its 20-minute aim.
 
 Tools that the project needs, as installed on the build machine:

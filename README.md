@@ -143,9 +143,19 @@ Open:
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
 - CI took 2,255 s (`.ci/run` on a fresh clone of commit f709cb3 with
-  HOME unset, 2026-12-27; it passed), over its 20-minute aim, because it
-  synthesizes and places the full design (synthesis alone took 18
-  minutes at 12 threads that day).
+  HOME unset, 2026-12-27; it passed), over its 20-minute aim. By the
+  dates of its logs, `make test` took about 3.5 minutes, synthesis 4,
+  floorplan, grid and scan swap 1.5, placement 26.7 and the checks and
+  the early sign-off run 2. A profile of the placement stage alone (the
+  same flow/place.tcl on eco-6's 4_scan at 8 threads, each command
+  timed) spent 24.5 minutes in global placement. Most of it went to the
+  resizer's buffering pass in the first timing-driven round, which
+  walks 94,894 pins: it was at 75,200 pins 13.4 minutes into the stage
+  and ended after about 22; the second round and the rest of global
+  placement took 2.5 minutes, and port buffering, repair, legalization
+  and the gates 1.5. The aim cannot be met while CI places the full design with
+  the flow's timing-driven placement, and a placement that CI alone
+  runs would no longer test the flow's own, so neither was changed.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script
@@ -171,8 +181,8 @@ of its own; signoff's clocks check judges clock-pin slew.
 eco-5 with its sign-off took about five hours of wall time on
 2026-12-27 (15 cores, 47 GB); eco-6's ECO stages and sign-off took
 about two and a half hours on top of route-5's 8_final. CI itself took
-2,255 s on commit f709cb3, most of it synthesis and placement, which is
-over its 20-minute aim.
+2,255 s on commit f709cb3, most of it timing-driven global placement,
+which is over its 20-minute aim (see Open).
 
 Tools that the project needs, as installed on the build machine:
 `signoff` (the sign-off command), OpenROAD and OpenROAD-flow-scripts

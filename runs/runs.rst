@@ -300,5 +300,6 @@ Records:
 - :doc:`eco_5`
 - :doc:`route_6`
 - :doc:`eco_6`
+- :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

@@ -153,9 +153,10 @@ Open:
   walks 94,894 pins: it was at 75,200 pins 13.4 minutes into the stage
   and ended after about 22; the second round and the rest of global
   placement took 2.5 minutes, and port buffering, repair, legalization
-  and the gates 1.5. The aim cannot be met while CI places the full design with
-  the flow's timing-driven placement, and a placement that CI alone
-  runs would no longer test the flow's own, so neither was changed.
+  and the gates 1.5 (runs/place_profile.rst). The aim cannot be met
+  while CI places the full design with the flow's timing-driven
+  placement, and a placement that CI alone runs would no longer test
+  the flow's own, so neither was changed.
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script

@@ -261,6 +261,16 @@ that decided something have a record of their own below the table.
      - +6.4 (sign-off, func, FF)
      - none (no congestion warning)
      - 0 markers (1 h 18 min at 10 threads, 30.4 GB)
+   * - eco-7
+     - a47a775, eco-6's 8_final, routed ECO with the read buses' loads moved out of the banks' backs (BUS_LOADS=1)
+     - 9_eco; 10_final lost with the build machine (runs/eco_7.rst)
+     - not read
+     - not read
+     - -24.4 (flow, SS, 9_eco, before swaps)
+     - -0.160
+     - -0.8 (flow, FF, 9_eco, before swaps)
+     - not read
+     - 0 markers (10 threads)
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -300,6 +310,7 @@ Records:
 - :doc:`eco_5`
 - :doc:`route_6`
 - :doc:`eco_6`
+- :doc:`eco_7`
 - :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

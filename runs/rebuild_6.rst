@@ -1,0 +1,97 @@
+..
+   ------------------------------------------------------------------
+   rebuild_6.rst : the signed-off flow rebuilt from an empty build
+   folder on a new build machine
+   ------------------------------------------------------------------
+
+==========================================================
+Rebuild-6: eco-6's flow from an empty folder, new machine
+==========================================================
+
+Eco-6's build folder, and every other, was lost when the build machine
+was replaced. On 2026-12-27 the committed flow of commit 11ac738 (eco-6's
+flow files; flow/bus_loads.tcl is there but off, BUS_LOADS = 0) was run
+from an empty build folder, with the thread counts of route-5's rebuild
+and of eco-6::
+
+   make THREADS=12 finish      # synthesis to 8_final
+   make THREADS=10 eco         # 9_1_eco, 9_eco
+
+Its purpose was to show that the signed-off layout rebuilds from the
+committed files alone, and to run eco-6's 9_eco stage whole, which
+eco-6 had finished by hand (runs/eco_6.rst, section 4).
+
+1 Synthesis to 8_final
+======================
+
+Every figure that the stages print came out as route-5's
+(runs/route_5.rst, sections 3 to 5):
+
+.. list-table:: Flow's own timing by stage (SS setup, SS and FF hold, ps)
+   :header-rows: 1
+
+   * - Stage
+     - Route-5
+     - Rebuild-6
+   * - placement, ideal clocks
+     - -66.5 (TNS -2,232.2)
+     - -66.5 (TNS -2,232.2); hold +10.9 SS, -11.5 FF
+   * - after the tree, before repair
+     - -105.9
+     - -105.9 (TNS -19,693.8)
+   * - hold buffers of the tree stage
+     - 8,002
+     - 8,002
+   * - repair at global route
+     - -30.0 (TNS -405.7); hold +10.0, +7.8
+     - -30.0 (TNS -405.7); hold +10.0, +7.8
+   * - after detailed routing (8_final)
+     - -20.7 (TNS -225.1); hold +3.7, -9.4
+     - -20.7 (TNS -225.1); hold +3.7, -9.4 (TNS -357.4)
+
+.. list-table:: Detailed-routing passes (7_route, 12 threads)
+   :header-rows: 1
+
+   * - Pass
+     - Route-5 markers
+     - Rebuild-6 markers
+     - Rebuild-6 elapsed
+   * - 0
+     - 28,312
+     - 28,312
+     - 20 min
+   * - 1
+     - 3,261
+     - 3,261
+     - 28 min
+   * - 2
+     - 2,122
+     - 2,122
+     - 18 min
+   * - 3
+     - 82
+     - 82
+     - 11 min
+   * - 4 to 6
+     - 4, 3, 3
+     - 4, 3, 3
+     - 10 min
+   * - 7
+     - 0
+     - 0
+     - 3 min
+
+Detailed routing took 1 h 31 min here (route-5: 1 h 12 min at the same
+thread count), with a peak of 31.4 GB. The stages' wall times on this
+machine, by the dates of their databases: synthesis 4 min, floorplan,
+grid and scan swap 2, placement 23, clock trees 17, 6_3_fix 8, global
+route and repair 23, detailed route with extraction 1 h 36 min, fill
+and GDS 10: 8_final three hours after the start.
+
+2 Routed ECO
+============
+
+9_1_eco repeated eco-6's figures (runs/eco_6.rst, section 3): -20.7 ps
+at SS before the ECO, +3.0 ps after the repair with the old wires,
+3,831 nets changed, and the same five clock leaves split (150.6, 93.7,
+89.2, 107.1 and 60.6 ps at SS), their drivers at the same places.

@@ -95,3 +95,27 @@ and GDS 10: 8_final three hours after the start.
 at SS before the ECO, +3.0 ps after the repair with the old wires,
 3,831 nets changed, and the same five clock leaves split (150.6, 93.7,
 89.2, 107.1 and 60.6 ps at SS), their drivers at the same places.
+
+9_eco ran whole this time, from the incremental global route through
+detailed routing, the antenna check (no violation), fill, GDS, the
+hand-off views in build/flow/handoff, extraction and the flow's
+timing, without the stop in the GDS step that eco-6 met. Its
+detailed-routing passes left the markers of eco-6's (28,942, 3,270,
+2,118, 69, 8, 8, 0), in 1 h 29 min at 10 threads (eco-6: 1 h 18 min)
+with a peak of 30.9 GB. The flow's timing after extraction was eco-6's::
+
+   SLACK after the ECO                slow setup WNS    -25.1  TNS     -121.0  hold WNS      9.4  TNS        0.0
+   SLACK after the ECO                fast setup WNS    196.3  TNS        0.0  hold WNS     -1.5  TNS       -1.5
+
+3 Flavour swaps (10_final)
+==========================
+
+``make THREADS=10 final`` made eco-6's swaps round for round (42, 9,
+10 and 9 cells for setup, clkbal_397 for clock skew, 10 for hold; 70,
+1 and 10 in all) and ended::
+
+   SLACK after the swaps              slow setup WNS      3.5  TNS        0.0  hold WNS      9.4  TNS        0.0
+   SLACK after the swaps              fast setup WNS    198.2  TNS        0.0  hold WNS      5.0  TNS        0.0
+
+The stage took 4 minutes. The ECO stages took 1 h 51 min from 8_final
+to 10_final.

@@ -119,3 +119,46 @@ with a peak of 30.9 GB. The flow's timing after extraction was eco-6's::
 
 The stage took 4 minutes. The ECO stages took 1 h 51 min from 8_final
 to 10_final.
+
+4 Own checks and sign-off
+=========================
+
+On 10_final the hand-off views were written (`make views`; check_views
+passes), then the own checks (`make own-checks`) and the whole sign-off
+run::
+
+   make THREADS=2 views
+   make THREADS=2 own-checks
+   signoff run signoff/cholesky_precoder.toml -D flow=build/flow -D stage=10_final -j 10 --out build/signoff
+
+This is what `make signoff` runs, in that order, with the sign-off run
+started beside the other two. A first start of the sign-off run, before
+the own checks had written build/feed_points.toml, stopped with an
+error in its rebuilt check (no such file); it was stopped, `make
+feed-points` was run, and the run was started again. The run was given
+no --record, so its record check compared its figures with eco-6's in
+runs/signoff.csv. It took 44 minutes and ended::
+
+   SIGNOFF PASS cholesky_precoder: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The record check passed 16 of 16 figures within 2% of eco-6's, and the
+figures of its report equal eco-6's: setup +3.516 ps at SS, +112.5 ps
+at TT, +154.7 ps at FF; hold +9.4, +15.3 and +6.4 ps; shift setup
++80.7 ps; IR drop 2.562% (17.9 mV); 82.81 mW; 116,463 cells; 16,101.3
+um2 of cell area; 726,825 um of wire; 0 router and DRC violations.
+
+The own checks gave eco-6's results: floorplan check, SLVT share
+(7,274 of 116,463 cells, 6.25%), scan flush (0 of 783 shifted bits
+wrong in 8 chains of 13,289 flops), four-state simulation (0 of 2,628
+samples unknown) and feed points pass; the bus-length check fails, 5
+of 8 buses over 1.3 times their Manhattan distance, worst 3.724 at
+factor bank 3's rd_out[25].
+
+5 What this run shows
+=====================
+
+The signed-off layout rebuilds from the committed files on a new
+machine, stage for stage, with detailed routing at 12 threads (7_route)
+and 10 (9_eco), as eco-6's was. The figures of the README and of
+runs/signoff.csv stand for it as well as for eco-6. Whether another
+thread count gives the same detailed routes was not tried.

@@ -271,6 +271,16 @@ that decided something have a record of their own below the table.
      - -0.8 (flow, FF, 9_eco, before swaps)
      - not read
      - 0 markers (10 threads)
+   * - rebuild-6
+     - a47a775, eco-6's flow (11ac738, BUS_LOADS=0) from an empty build folder on a new build machine
+     - 10_final; own checks and the whole sign-off run (runs/rebuild_6.rst)
+     - 116,463 (SLVT count's total)
+     - 16,101 (sign-off)
+     - +3.5 (sign-off, func, SS)
+     - 0 (sign-off, func, SS)
+     - +6.4 (sign-off, func, FF)
+     - none (no congestion warning)
+     - 0 markers (1 h 29 min at 10 threads, 30.9 GB)
 
 From place-5 on, the outline is derived from the netlist at each clean
 build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -311,6 +321,7 @@ Records:
 - :doc:`route_6`
 - :doc:`eco_6`
 - :doc:`eco_7`
+- :doc:`rebuild_6`
 - :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

@@ -26,7 +26,14 @@ empty build folder on 2026-12-27, then taken through the routed ECO of
 the flow of commit 3006d0b: eco.tcl's repair, the split of the clock
 leaves still over the clock-pin slew limit, a second detailed route,
 and flavour swaps in timed rounds. The project's own bus-length check
-still fails on it (see Open).
+still fails on it (see Open). After the build machine was replaced, the
+committed flow of commit 11ac738 built the same layout again from an
+empty build folder (rebuild-6, runs/rebuild_6.rst): every stage printed
+eco-6's figures, and the whole sign-off run on its 10_final ended
+`SIGNOFF PASS cholesky_precoder: 30 passed; not applicable: frozen,
+antenna, levels, faults`, its record check finding every main figure
+within 2% of eco-6's (setup +3.5 ps at SS and hold +6.4 ps at FF, as
+before).
 
 ## Targets and results
 
@@ -91,7 +98,12 @@ Closed:
 - A rebuild from an empty build folder: on 2026-12-27 every stage of
   route-5 was built by `make` from the committed files (synthesis to
   10_final, identical figures to the earlier route-5 at every stage it
-  had reached). Eco-6 started from that build's 8_final.
+  had reached). Eco-6 started from that build's 8_final. Rebuild-6 then
+  built the whole signed-off flow from an empty folder on a new build
+  machine (`make THREADS=12 finish`, `make THREADS=10 eco` and `final`):
+  the same slack at every stage, the same detailed-routing markers pass
+  by pass, the same swaps, 9_eco run whole, and the own checks and the
+  whole sign-off run as eco-6's (runs/rebuild_6.rst).
 
 Open:
 
@@ -123,13 +135,6 @@ Open:
   routed ECO took back most of the repair's estimate (eco-6: +3.0 ps
   before, -25.1 ps after), and the flavour swaps made up the rest
   (runs/eco_6.rst).
-- Eco-6's build folder reached 9_eco in two steps: the stage routed and
-  wrote its database, stopped in its GDS step on an abstract LEF that an
-  earlier `make views` had left in the build folder, and its remaining
-  steps (views, extraction) were run by hand on that database. The flow
-  now writes the views to build/flow/handoff and deletes a failed
-  stage's database; a build from an empty folder runs the stage whole,
-  which was not repeated for eco-6.
 - The balanced tree adds 814 buffers and sets every register near the
   latest branch (about 590 ps at SS with placement wires); it balances
   with placement wires, and at global routing the largest branch came
@@ -166,7 +171,9 @@ Open:
   and the gates 1.5 (runs/place_profile.rst). The aim cannot be met
   while CI places the full design with the flow's timing-driven
   placement, and a placement that CI alone runs would no longer test
-  the flow's own, so neither was changed.
+  the flow's own, so neither was changed. `.ci/run` passed again on a
+  fresh clone of commit 11ac738 with HOME unset, in 2,047 s at low
+  priority beside rebuild-6's first stages (not a measure of CI time).
 
 Flat timing across levels does not apply: the block is one flat level.
 The SDC sets no clock-path slew limit, so the project has no slew script
@@ -188,10 +195,10 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `scripts/run_bench.sh` | The ten bench runs in Verilator without signoff |
 | `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
 
-`make signoff` runs outside CI. From an empty build folder, route-5 and
-eco-5 with its sign-off took about five hours of wall time on
-2026-12-27 (15 cores, 47 GB); eco-6's ECO stages and sign-off took
-about two and a half hours on top of route-5's 8_final. CI itself took
+`make signoff` runs outside CI. From an empty build folder, rebuild-6
+took three hours to 8_final and 1 h 51 min more to 10_final on
+2026-12-27 and 28 (15 cores, 47 GB; detailed routing twice, 1 h 31 min
+and 1 h 29 min), and the sign-off run took 44 minutes (rebuild-6, runs/rebuild_6.rst). CI itself took
 2,255 s on commit f709cb3, most of it timing-driven global placement,
 which is over its 20-minute aim (see Open).
 

@@ -18,7 +18,7 @@ flow/bus_loads.tcl, which the Makefile's BUS_LOADS=1 now switches on
 It reached 9_eco. Its 10_final was running when the build machine was
 replaced, and the build folder was lost with it, so eco-7 has neither
 flavour swaps nor a sign-off run. Eco-6 stays the signed-off layout.
-The figures below were read in the session that ran it, from the
+The figures below were read while it ran, from the
 stage logs and with a probe script; nothing of eco-7 can be read again
 until it is rebuilt (about five and a half hours from an empty folder).
 

@@ -54,6 +54,7 @@ module channel_ingest (
 
   wire transfer;
   wire slot_start;
+  wire first_dropped;
   wire accepted;
   wire frame_error;
   wire anchor_complete;
@@ -61,8 +62,9 @@ module channel_ingest (
   wire handover;
 
   assign transfer = chan_valid & chan_port_ready;
-  assign slot_start = transfer & chan_first;
-  assign accepted = transfer & (chan_first | slot_active);
+  assign slot_start = transfer & chan_first & cfg_chan_enable;
+  assign first_dropped = transfer & chan_first & ~cfg_chan_enable;
+  assign accepted = slot_start | (transfer & ~chan_first & slot_active);
   assign frame_error = transfer & (chan_first ? slot_active : ~slot_active);
 
   // A dropped beat pauses the stream as well, so beats are taken one
@@ -74,7 +76,9 @@ module channel_ingest (
   assign handover = anchor_complete & (last_anchor | fill_bank);
 
   // A chan_first in mid-slot restarts the fill at the first bank of the
-  // same pair, so the pair never holds anchors of two slots.
+  // same pair, so the pair never holds anchors of two slots. With
+  // CHAN_ENABLE at 0 it only ends the slot, and the pair is refilled
+  // from its first bank by the next slot start.
   always @(posedge clk) begin
     if (rst) begin
       slot_active <= 1'b0;
@@ -95,6 +99,8 @@ module channel_ingest (
         fill_anchor <= 6'd0;
         fill_beat <= 7'd0;
         fill_bank <= 1'b0;
+      end else if (first_dropped) begin
+        slot_active <= 1'b0;
       end else if (second_pending) begin
         fill_beat <= fill_beat + 7'd1;
         if (anchor_complete) begin

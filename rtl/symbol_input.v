@@ -186,6 +186,8 @@ module symbol_input (
       end
 
       // beats
+      // A first beat in mid-slot ends the slot. With SYM_ENABLE at 0 it
+      // is dropped, and the partly filled buffer is freed with it.
       if (transfer && sym_in_first) begin
         if (mode == IN_SLOT) begin
           sym_frame_error <= 1'b1;
@@ -197,9 +199,14 @@ module symbol_input (
           marker_pending <= 1'b1;
           marker_pair <= pair;
         end
-        buffer_state[fill] <= FILLING;
-        mode <= DECIDE;
-        settle <= 2'd0;
+        if (cfg_sym_enable) begin
+          buffer_state[fill] <= FILLING;
+          mode <= DECIDE;
+          settle <= 2'd0;
+        end else begin
+          buffer_state[fill] <= FREE;
+          mode <= START;
+        end
       end else if (transfer && mode == START) begin
         sym_frame_error <= 1'b1;
       end else if (transfer && mode == IN_SLOT) begin
@@ -223,11 +230,13 @@ module symbol_input (
   // ------------------------------------------------------------------
   always @(posedge clk) begin
     if (transfer && sym_in_first) begin
-      beats[{fill, 2'd0}] <= sym_in_data;
-      kept_slot <= sym_in_slot;
-      last_tone <= cfg_tones - 10'd1;
-      last_symbol <= cfg_symbols - 4'd1;
-      out_shift <= cfg_out_shift;
+      if (cfg_sym_enable) begin
+        beats[{fill, 2'd0}] <= sym_in_data;
+        kept_slot <= sym_in_slot;
+        last_tone <= cfg_tones - 10'd1;
+        last_symbol <= cfg_symbols - 4'd1;
+        out_shift <= cfg_out_shift;
+      end
     end else if (transfer && mode == IN_SLOT) begin
       beats[{fill, beat}] <= sym_in_data;
     end

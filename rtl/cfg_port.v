@@ -202,17 +202,25 @@ module cfg_port (
 
   assign status_capture = status_req_sync & ~status_ack;
 
+  // The word is taken at every edge at which the request is seen high.
+  // A core reset can merge two requests into one that this side sees,
+  // and the word of the later one must still arrive.
+
   always @(posedge clk) begin
     if (rst) begin
       status <= 3'd0;
       status_ack <= 1'b0;
       status_need <= 1'b1;
-    end else if (status_capture) begin
-      status <= status_word;
-      status_ack <= 1'b1;
-      status_need <= 1'b0;
-    end else if (!status_req_sync) begin
-      status_ack <= 1'b0;
+    end else begin
+      if (status_req_sync) begin
+        status <= status_word;
+      end
+      if (status_capture) begin
+        status_ack <= 1'b1;
+        status_need <= 1'b0;
+      end else if (!status_req_sync) begin
+        status_ack <= 1'b0;
+      end
     end
   end
 

@@ -123,20 +123,26 @@ module cfg_receiver (
     .q   (status_need_sync)
   );
 
-  reg  status_resend;
-  wire status_idle;
-  wire status_load;
+  // The flags are sent twice after a core reset. A reset can lower the
+  // request for less than the cfg side's synchronizer needs to see it,
+  // and the cfg side then completes the first send with the word that
+  // was in flight. The second send always starts from a full idle round.
+  reg  [1:0] status_resend;
+  wire       status_idle;
+  wire       status_load;
 
   assign status_idle = ~status_req & ~status_ack_sync;
-  assign status_load = ~rst & status_idle & (status_resend | status_need_sync | (flags != status_word));
+  assign status_load = ~rst & status_idle & ((status_resend != 2'd0) | status_need_sync | (flags != status_word));
 
   always @(posedge clk) begin
     if (rst) begin
       status_req <= 1'b0;
-      status_resend <= 1'b1;
+      status_resend <= 2'd2;
     end else if (status_load) begin
       status_req <= 1'b1;
-      status_resend <= 1'b0;
+      if (status_resend != 2'd0) begin
+        status_resend <= status_resend - 2'd1;
+      end
     end else if (status_req & status_ack_sync) begin
       status_req <= 1'b0;
     end

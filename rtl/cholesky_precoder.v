@@ -91,8 +91,9 @@ module cholesky_precoder (
     .status_need (status_need)
   );
 
-  // The synchronizer output falls with the pin, ahead of the first edge
-  assign reg_ack = reg_ack_int & cfg_rst_n_sync;
+  // The reset pin gates reg_ack directly, so that it falls within 100 ps
+  // of the pin. reg_ack_int is cleared at the first edge in reset.
+  assign reg_ack = reg_ack_int & cfg_rst_n;
 
   wire [23:0] cfg_regularization;
   wire [5:0]  cfg_anchors;
@@ -137,10 +138,19 @@ module cholesky_precoder (
   wire chan_accept_ready;
   wire sym_in_accept_ready;
   wire sym_out_valid_int;
+  wire chan_port_ready;
+  wire sym_in_port_ready;
 
-  assign chan_ready = chan_accept_ready & cfg_valid & core_rst_n_sync;
-  assign sym_in_ready = sym_in_accept_ready & cfg_valid & core_rst_n_sync;
-  assign sym_out_valid = sym_out_valid_int & core_rst_n_sync;
+  assign chan_port_ready = chan_accept_ready & cfg_valid & core_rst_n_sync;
+  assign sym_in_port_ready = sym_in_accept_ready & cfg_valid & core_rst_n_sync;
+
+  // The reset pin gates the ports directly, so that they fall within
+  // 100 ps of it. The synchronizer output would add its clear-to-output
+  // and its fanout, and cfg_valid and sym_out_valid_int are cleared at
+  // the first edge in reset.
+  assign chan_ready = chan_accept_ready & cfg_valid & core_rst_n;
+  assign sym_in_ready = sym_in_accept_ready & cfg_valid & core_rst_n;
+  assign sym_out_valid = sym_out_valid_int & core_rst_n;
 
   // ==================================================================
   // Factor pairs
@@ -234,7 +244,7 @@ module cholesky_precoder (
     .chan_slot          (chan_slot),
     .chan_data          (chan_data),
     .chan_accept_ready  (chan_accept_ready),
-    .chan_port_ready    (chan_ready),
+    .chan_port_ready    (chan_port_ready),
     .cfg_regularization (cfg_regularization),
     .cfg_anchors        (cfg_anchors),
     .cfg_chan_enable    (cfg_chan_enable),
@@ -264,7 +274,7 @@ module cholesky_precoder (
     .sym_in_slot         (sym_in_slot),
     .sym_in_data         (sym_in_data),
     .sym_in_accept_ready (sym_in_accept_ready),
-    .sym_in_port_ready   (sym_in_ready),
+    .sym_in_port_ready   (sym_in_port_ready),
     .sym_out_valid_int   (sym_out_valid_int),
     .sym_out_first       (sym_out_first),
     .sym_out_data        (sym_out_data),

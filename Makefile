@@ -9,24 +9,16 @@ FLOW_HOME     ?= /opt/orfs/flow
 BUILD         ?= build/flow
 THREADS       ?= 8
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
-FLOORPLAN_BOX ?=
 # Routing of the routed ECO stage: full or changed (flow/eco_route.tcl)
 ECO_ROUTE_MODE ?= full
 # Routed stage that the flavour swaps start from: 9_eco, after the
 # routed ECO (the signed-off layout, runs/eco_6.rst), or 8_final, to
 # swap on the first route without the ECO
 VT_FROM ?= 9_eco
-# 1: the routed ECO also moves the bank read buses' repeaters and loads
-# out from behind the banks (flow/bus_loads.tcl; run eco-7). 0, the
-# default, is the signed-off flow of eco-6.
-BUS_LOADS ?= 0
 
 PROJECT_ROOT := $(CURDIR)
 FLOW_BUILD   := $(abspath $(BUILD))
-export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS ECO_ROUTE_MODE VT_FROM BUS_LOADS
-ifneq ($(strip $(FLOORPLAN_BOX)),)
-export FLOORPLAN_BOX
-endif
+export PROJECT_ROOT FLOW_HOME FLOW_BUILD THREADS ECO_ROUTE_MODE VT_FROM
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 LOGS     := $(BUILD)/logs
@@ -51,7 +43,7 @@ FIX_INPUTS       := $(BUILD)/6_cts.odb flow/eco.tcl flow/clock_paths.tcl flow/ra
 GROUTE_INPUTS    := $(BUILD)/6_3_fix.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD)/7_1_groute.odb flow/route_detail.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco_routed.tcl flow/bus_loads.tcl flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco_routed.tcl flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 VT_INPUTS        := $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/clock_paths.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -109,7 +101,7 @@ define stage
 endef
 
 $(BUILD)/2_floorplan.hash: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),$(FLOORPLAN_BOX))
+	$(call stamp,$(FLOORPLAN_INPUTS))
 $(BUILD)/2_floorplan.odb $(BUILD)/outline.tcl &: $(BUILD)/2_floorplan.hash
 	rm -f $(BUILD)/2_floorplan.odb
 	$(call stage,2_floorplan,flow/floorplan.tcl)
@@ -165,7 +157,7 @@ $(BUILD)/8_final.odb: $(BUILD)/8_final.hash
 	$(call stage,8_final,flow/finish.tcl)
 
 $(BUILD)/9_1_eco.hash: $(BUILD)/8_final.odb FORCE
-	$(call stamp,$(ECO_INPUTS),$(BUS_LOADS))
+	$(call stamp,$(ECO_INPUTS))
 $(BUILD)/9_1_eco.odb: $(BUILD)/9_1_eco.hash
 	rm -f $@
 	ECO_AT=routed $(call stage,9_1_eco,flow/eco_routed.tcl)

@@ -37,6 +37,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x*]
 source /opt/signoff/sdc.tcl
 
 proc constrain_interface {prefix clock input output} {
+  set ::output_budget($prefix) $output
   set outside [at_mean_arrival $clock]
   set_input_delay  {*}$outside -max $input  [interface_ports $prefix input]
   set_input_delay  {*}$outside -min 0       [interface_ports $prefix input]
@@ -61,15 +62,22 @@ set_max_delay 500 -ignore_clock_latency \
 set_max_delay 500 -ignore_clock_latency \
   -from [get_ports cfg_rst_n] -to [get_cells cfg_reset_sync.*]
 
-# The synchronizer outputs gate the handshakes, so that a port drops
-# its ready or valid within one cycle of its own clock after its reset
-# asserts, ahead of any edge. The timer keeps clear-to-output arcs off
-# by default, and these paths run through one, so they are switched on.
+# Each reset pin gates its ready, valid or acknowledge output directly,
+# and the interface has the output fall within 100 ps of the pin. The
+# timer takes a port's output delay off a maximum delay to that port, so
+# each bound is the 100 ps plus the port's output budget. Clear-to-output
+# arcs stay on for the synchronizer flops.
 set sta_preset_clear_arcs_enabled 1
-set_max_delay 1000 -ignore_clock_latency \
-  -from [get_ports core_rst_n] -to [get_ports {chan_ready sym_in_ready sym_out_valid}]
-set_max_delay 4000 -ignore_clock_latency \
-  -from [get_ports cfg_rst_n] -to [get_ports reg_ack]
+set reset_to_port 100
+foreach {reset prefix port} {
+  core_rst_n chan_    chan_ready
+  core_rst_n sym_in_  sym_in_ready
+  core_rst_n sym_out_ sym_out_valid
+  cfg_rst_n  reg_     reg_ack
+} {
+  set_max_delay [expr {$reset_to_port + $::output_budget($prefix)}] -ignore_clock_latency \
+    -from [get_ports $reset] -to [get_ports $port]
+}
 
 # An asynchronous reset has no hold relation to either clock
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

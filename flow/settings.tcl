@@ -20,13 +20,11 @@ set site_name     asap7sc7p5t
 # ------------------------------------------------------------------
 
 # Outline: the L is three quarters of a W x H box with W = 1.6 H.
-# floorplan_box holds the frozen W and H in um; empty derives them.
+# floorplan_box holds W and H in um as frozen at RTL freeze, where they
+# were derived from the netlist at the utilization and aspect below.
 set floorplan_utilization 0.46
 set floorplan_aspect      1.6
-set floorplan_box         {}
-if {[info exists ::env(FLOORPLAN_BOX)]} {
-  set floorplan_box $::env(FLOORPLAN_BOX)
-}
+set floorplan_box         {327.024 204.660}
 
 # W and H are rounded up to these steps, so that the notch corner falls
 # on the site grid in x and on a row boundary in y

@@ -38,9 +38,10 @@ and check_floorplan.tcl holds every later stage to it.
    * - Utilization of the L from the netlist
      - 45.8%
 
-The box is derived afresh from the netlist at every clean build, which
-gives the figures above for the frozen RTL. A run on a changed netlist
-keeps this box with ``make FLOORPLAN_BOX="327.024 204.66"``.
+flow/settings.tcl holds this box as floorplan_box, so every build lays
+the design out in it whatever the netlist, and check_floorplan.tcl
+compares the die with the same figures. The locked limits bound
+die_width_um and die_height_um to it as well.
 
 Reopened for the rtl check
 ==========================
@@ -52,8 +53,10 @@ eco-4 report, runs/eco_4.rst). That report is the reason for the changes
 of commits 0bc4111 (no register that synthesis merges or moves) and
 a47a775 (one-hot operand selects in the interpolation lanes, for the
 placed timing that the first change lost). Route-3 (runs/route_3.rst)
-lays the changed RTL out from an empty build folder, so the box is
-derived afresh from its netlist:
+laid the changed RTL out from an empty build folder, with the box
+derived afresh from its netlist, which the flow then did at every clean
+build. Route-3 to eco-6 were therefore laid out in the box below, not in
+the frozen one:
 
 .. list-table:: Outline of the RTL of commit a47a775
    :header-rows: 1
@@ -85,3 +88,12 @@ The rtl check ran on a routed layout of this RTL for the first time on
 route-4's 10_final (runs/route_4.rst): every item passed, with 20 of
 40,937 compare points resting on 20,000 random cycles as the check's
 note says, and the pending row for rtl was removed.
+
+Outline restored
+================
+
+The RTL changes after commit ec97c61 (framing at mid-slot first beats,
+the status crossing after a core reset and the reset gating of the
+ports) have a reason each in their commit messages. From the same
+commits the flow takes the box of RTL freeze, 327.024 x 204.660 um,
+from flow/settings.tcl instead of deriving it.

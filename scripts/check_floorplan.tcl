@@ -9,6 +9,9 @@ set build $::env(FLOW_BUILD)
 set input [expr {[info exists ::env(CHECK_INPUT)] ? $::env(CHECK_INPUT) : "$build/5_place.odb"}]
 source $build/outline.tcl
 
+# The die is held to the committed box, whatever box the build wrote
+lassign $floorplan_box outline_width outline_height
+
 if {[file extension $input] eq ".def"} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   foreach flavour $vt_flavours {

@@ -73,3 +73,15 @@ output_ns = [0.0, 1.6]
 [[goal]]
 figure = "bench_tone_symbol_cycles"
 max    = 32
+
+# Outline frozen at RTL freeze: the bounding box of the L,
+# 327.024 x 204.660 um
+[[goal]]
+figure = "die_width_um"
+min    = 327.02
+max    = 327.03
+
+[[goal]]
+figure = "die_height_um"
+min    = 204.655
+max    = 204.665

@@ -132,9 +132,16 @@ Addr     Name            Bits  Acc    Reset     Function
 
 ID reads 0x4350_0001.
 
-STATUS shows the core's flags as last returned by the status crossing, a
-few cycles of each clock behind the event. The flags are cleared by a core
-reset and held at zero while the core's CLEAR_ERRORS is 1.
+STATUS shows the core's flags as last returned by the status crossing.
+A flag shows at most 9 core_clk periods plus 12 cfg_clk periods after the
+core_clk edge of its event (57 ns at the rated clocks), and a read
+performed after that returns it. The flags are cleared by a core reset and
+held at zero while the core's CLEAR_ERRORS is 1.
+
+After a register port reset STATUS reads 0 until the crossing returns the
+core's flags, within the same bound after the port leaves reset. During a
+core reset STATUS keeps its last value, and it shows the cleared flags
+within that bound after the core leaves reset.
 
 4 Resets
 ========
@@ -142,23 +149,28 @@ reset and held at zero while the core's CLEAR_ERRORS is 1.
 4.1 Core reset
 --------------
 
-core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid at once.
-A transfer at an edge less than about 100 ps after core_rst_n falls may or
-may not be taken, and is lost either way. By the second rising edge of
+core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid within
+100 ps at the slow corner. A transfer at an edge less than 100 ps after
+core_rst_n falls may or may not be taken, and is lost either way. One at a
+later edge is not taken. By the second rising edge of
 core_clk in reset every core register is cleared: all factor sets, partial slots, tone-symbols in flight and the
 core's copy of the configuration are lost, and both factor pairs are free.
 The register port is not affected and keeps its values. After core_rst_n
 rises, the core leaves reset at the second rising edge of core_clk. It
 then asks the cfg side for the bundle again, and keeps chan_ready and
-sym_in_ready low until it holds a bundle taken since its reset. Both
+sym_in_ready low until it holds a bundle taken since its reset. With the
+register port idle it holds one at most 9 core_clk periods plus 8 cfg_clk
+periods after it leaves reset (41 ns at the rated clocks). Both
 streams then restart at a slot start, and slot matching (specification
 section 5.2) pairs the streams again.
 
 4.2 Register port reset
 -----------------------
 
-cfg_rst_n low drops reg_ack at once and returns every register to its
-reset value by the second rising edge of cfg_clk in reset. A request in
+cfg_rst_n low drops reg_ack within 100 ps at the slow corner, so reg_ack
+is low at every cfg_clk edge later than that. The reset returns every
+register to its reset value by the second rising edge of cfg_clk in
+reset. A request in
 progress is lost. The crossing register keeps its value through the reset,
 and loads again only after the core has let go of the last bundle. The core keeps its last bundle and keeps working. After
 cfg_rst_n rises the port leaves reset at the second rising edge of
@@ -177,6 +189,13 @@ only at the next one, so two edges clear every register. The remaining two
 flush the crossing's synchronizers, which have no reset. The two resets
 may overlap in any way.
 
+A core reset can lower the status request for less time than the cfg
+side needs to see it low. After a core reset the core therefore sends its
+flags twice, and the second send starts from a full idle round. A
+register port reset holds the bundle request low for at least 6 cfg_clk
+periods, which the core sees at every clock ratio of specification
+section 6.
+
 5 Requests that meet
 ====================
 
@@ -187,9 +206,15 @@ register or resource.
 Case                                                    Outcome
 ======================================================  ==============================================
 Register write while slots are in progress              The new value applies from the next slot start
-                                                        on each stream. A slot start in the same few
-                                                        cycles takes either the old or the new bundle,
-                                                        never a mix
+                                                        on each stream. Counted from the cfg_clk edge
+                                                        at which reg_ack rises, a slot start up to 1
+                                                        cfg_clk period plus 2 core_clk periods later
+                                                        takes the old bundle, one more than 8 cfg_clk
+                                                        periods plus 12 core_clk periods later (44 ns
+                                                        at the rated clocks) the new one. A slot start
+                                                        between takes either, never a mix
+Error in the window of the row above after a write of   The flag may or may not be set. An error after
+CLEAR_ERRORS = 0                                        the window sets it
 Two writes to one register before the core samples      The core takes the last value written, or the
                                                         earlier one for slots that start in between
 Read of a register just written                         Returns the new value

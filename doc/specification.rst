@@ -307,7 +307,8 @@ d      Outcome
 0      The slot is solved with this factor set
 1, 2   The factors are newer than the symbols. The symbol slot is
        accepted and dropped up to the next sym_in_first, and the factor
-       set waits for the next symbol slot
+       set waits for the next symbol slot. sym_in_ready stays low while
+       SYM_ENABLE is 0
 3      The factors are older. The factor set is released unused and the
        symbol slot waits for the next complete set
 =====  ===============================================================
@@ -317,6 +318,13 @@ mid-traffic both streams resume in mid-slot. The block then drops whole
 slots on either stream until the numbers match again, so symbols meet the
 channel of their own slot as long as the two streams are less than three
 slots apart.
+
+The distance between the streams is the slot that the channel source
+starts next less the slot that the symbol source starts next. The sources
+must keep it from -1 to 2 at all times, because a core reset can come at
+any time. At small N the block's buffers would let the channel run
+further ahead. Slots lost to framing errors count toward this distance.
+Beyond it the pairing stays wrong until a core reset.
 
 Beats dropped after a core reset set the frame error flags of section 5.3,
 because the streams resume in mid-slot. Software clears them with
@@ -333,8 +341,10 @@ symbol beat without sym_in_first where a slot must start is dropped and
 sets SYM_FRAME_ERROR. A beat with sym_in_first in mid-slot sets
 SYM_FRAME_ERROR and ends the current slot (an incomplete tone-symbol is
 dropped without output). It starts a new slot if SYM_ENABLE is 1, and is
-held until a complete factor set exists. Otherwise it is dropped. The factor pair of the
-ended slot is released once its accepted tone-symbols have left lane B.
+held until a complete factor set exists and SYM_ENABLE is 1. It then goes
+on with the settings that it sampled when it was accepted. Otherwise it
+is dropped. The factor pair of the ended slot is released once its
+accepted tone-symbols have left lane B.
 
 6 Clocks, resets and modes
 ==========================
@@ -357,9 +367,9 @@ Each clock has its own active-low reset. A reset asserts at once and
 releases through a two-stage synchronizer in its own domain. All other
 registers take the synchronized reset synchronously, so every register
 except the synchronizers can be a scan flop. The ready outputs,
-sym_out_valid and reg_ack are gated by the synchronizer output, which
-falls as soon as the reset pin does, so no port accepts or offers a
-transfer while its domain is in reset. The reset is ORed into every clock
+sym_out_valid and reg_ack are gated by the reset pin itself and fall
+within 100 ps of it, so no port accepts or offers a transfer while its
+domain is in reset. The reset is ORed into every clock
 gate enable, so gated registers see the edges that reset them. What each
 reset does, and its minimum length, are given in the interface
 description.
@@ -368,7 +378,15 @@ The configuration bundle crosses into core_clk by a four-phase request and
 acknowledge with two-stage synchronizers, and status returns the same way.
 The crossing register on the cfg side loads only while its request and the
 synchronized acknowledge are both low, so the bundle is stable whenever the
-core can sample it.
+core can sample it. Each side acts on a change of the other side's flag at
+its third edge after the change, or at its fourth when the first
+synchronizer stage resolves late. A round, from one load of a crossing
+register to the next load that it allows, therefore takes at most 8
+periods of each clock (40 ns at the rated clocks).
+
+The crossings and the minimum reset lengths of the interface description
+are designed for cfg_clk at any frequency up to 250 MHz and core_clk at
+any frequency from that of cfg_clk up to 1.0 GHz.
 
 Scan has eight chains (scan_in[7:0], scan_out[7:0]) with scan_en. Chains
 are stitched by placement, balanced within 10%, and never end on a

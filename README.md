@@ -17,23 +17,17 @@ pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
-**Status: SIGNOFF PASS.** The whole `signoff run` on run eco-6's
-10_final ended `SIGNOFF PASS cholesky_precoder: 29 passed; not
-applicable: frozen, antenna, levels, faults, record`, with signoff/pending
-empty (runs/eco_6.rst). The layout is the current RTL (commit a47a775;
-later commits change only comments in rtl/) built as route-5 from an
-empty build folder on 2026-12-27, then taken through the routed ECO of
-the flow of commit 3006d0b: eco.tcl's repair, the split of the clock
-leaves still over the clock-pin slew limit, a second detailed route,
-and flavour swaps in timed rounds. The project's own bus-length check
-still fails on it (see Open). After the build machine was replaced, the
-committed flow of commit 11ac738 built the same layout again from an
-empty build folder (rebuild-6, runs/rebuild_6.rst): every stage printed
-eco-6's figures, and the whole sign-off run on its 10_final ended
-`SIGNOFF PASS cholesky_precoder: 30 passed; not applicable: frozen,
-antenna, levels, faults`, its record check finding every main figure
-within 2% of eco-6's (setup +3.5 ps at SS and hold +6.4 ps at FF, as
-before).
+**Status: not signed off.** The project's own bus-length check fails
+on the last layout (signoff/pending). The RTL, constraints and outline of
+the commits after ec97c61 (framing at mid-slot first beats, the status
+crossing after a core reset, reset-to-port bounds of 100 ps and the box
+frozen at RTL freeze) have not been laid out yet. The last layout, run
+eco-6 (runs/eco_6.rst), was built from the RTL of commit a47a775 at a
+box derived from its netlist, 326.160 x 204.120 um, not the frozen
+327.024 x 204.660 um. Its whole `signoff run` ended `SIGNOFF PASS
+cholesky_precoder: 29 passed`, and a rebuild from an empty folder on a
+new machine repeated it (rebuild-6, runs/rebuild_6.rst). Its figures
+fill the table below.
 
 ## Targets and results
 
@@ -119,15 +113,15 @@ Open:
   hold miss at FF and slew misses on clock-balancing chains, so it was
   not routed (runs/route_6.rst). Eco-7 instead moved the read buses'
   repeaters and loads out of the banks' backs in the routed ECO
-  (`make eco BUS_LOADS=1`, flow/bus_loads.tcl; 251 cells, at most 8.7
-  um each): at its 9_eco 31 bits were over, worst 1.936 (factor bank
+  (eco/bus_loads.tcl, which ran in `make eco BUS_LOADS=1` at commit
+  11ac738 and is not part of the flow now; 251 cells, at most 8.7 um
+  each): at its 9_eco 31 bits were over, worst 1.936 (factor bank
   2's rd_out[2]), with setup before the swaps as eco-6's (-24.4 ps at
   SS against -25.1). The factor banks' remaining bits end just below
   the factor row, reached by routes that leave the pin channel to find
   free M4 tracks; channel bank 2's are short bits whose ratio pin
   access sets. Eco-7's swaps and sign-off were not run: its build
-  folder was lost with the build machine (runs/eco_7.rst). The option
-  is off by default, and the signed-off flow is eco-6's.
+  folder was lost with the build machine (runs/eco_7.rst).
 - Setup passes with 3.5 ps at SS. The worst path is launched 117 ps
   after it is captured: the balanced tree clocks its free register
   behind six balancing buffers (621.5 ps at SS) and the capturing one
@@ -186,7 +180,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation and the merged-register proof |
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
 | `make finish` | The flow through clock trees, the repairs found on routed layouts (6_3_fix: flow/eco.tcl with ECO_AT=cts), global routing and repair (7_1_groute), detailed routing (7_route), fill and GDS (build/flow/8_final.*) |
-| `make eco` | Repair on the routed database (9_1_eco: flow/eco_routed.tcl, which runs flow/eco.tcl with ECO_AT=routed and then splits clock leaves still over the clock-pin slew limit; with BUS_LOADS=1 it also moves the bank read buses' cells out of the banks' backs), then routing of the whole design again, fill and GDS (build/flow/9_eco.*) |
+| `make eco` | Repair on the routed database (9_1_eco: flow/eco_routed.tcl, which runs flow/eco.tcl with ECO_AT=routed and then splits clock leaves still over the clock-pin slew limit), then routing of the whole design again, fill and GDS (build/flow/9_eco.*) |
 | `make final` | Threshold-flavour swaps on the routed ECO's database (VT_FROM=9_eco, the default; VT_FROM=8_final swaps on the first route instead): setup in up to four timed rounds, a clock-skew step, then hold, slew, clock-pin slew and port skew, with no wire changed; DEF, netlist and GDS (build/flow/10_final.*) |
 | `make views` | The hand-off views of 10_final: Liberty at SS and at FF, each in an OpenROAD session of its own, and the abstract LEF clipped to the L (flow/handoff.tcl), in build/flow/handoff, then scripts/check_views.py |
 | `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`) |

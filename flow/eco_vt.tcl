@@ -143,8 +143,30 @@ set vt_setup_margin   10.0
 set vt_setup_per_path 3
 set vt_setup_rounds   4
 
+# The reset-to-port paths are bounded at 100 ps, which chan_ready and
+# sym_out_valid cannot reach from core_rst_n across the die. Their slack
+# would stand for the design's in every decision below and hide the
+# register paths, so the decisions leave them out. Their cells are still
+# swapped with the other paths under the margin.
+proc reset_to_port {path} {
+  expr {[get_full_name [get_property $path startpoint]] in {core_rst_n cfg_rst_n}
+        && [get_property [get_property $path endpoint] is_port]}
+}
+proc worst_setup_path {} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 8 \
+                  -endpoint_path_count 1] {
+    if {[reset_to_port $path]} {
+      continue
+    }
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
 proc worst_setup {} {
-  return [sta::worst_slack -max -corner slow]
+  return [get_property [worst_setup_path] slack]
 }
 proc worst_hold {} {
   return [expr {min([sta::worst_slack -min -corner slow], [sta::worst_slack -min -corner fast])}]
@@ -246,14 +268,7 @@ set skew_swaps 0
 set skew_trials 0
 set skew_tried {}
 while {$skew_trials < $vt_skew_trials && [worst_setup] < $vt_skew_target} {
-  # One path per group comes back; the worst of them is the one wanted
-  set path ""
-  foreach candidate [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
-                       -endpoint_path_count 1] {
-    if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} {
-      set path $candidate
-    }
-  }
+  set path [worst_setup_path]
   set launch [get_property $path startpoint]
   set capture [get_property $path endpoint]
   set launch_cells {}

@@ -45,6 +45,13 @@ with status 1 and printed the line below.
        check of commit 4931938)
      - CHECK FAIL  bank_backs: 2 of 8 banks with a soft blockage behind
        their back edge ... ; CHECK floorplan: 1 checks failed
+   * - check_floorplan.tcl (committed box)
+     - route-7's 5_place written as DEF with the die of the box that
+       the flow derived before the outline was restored, 326.160 x
+       204.120 um (commit after 3b2b188)
+     - CHECK FAIL  outline: die corners ... {326160 0}, expected the L
+       of 327.024 x 204.660 um less its north-east quarter; CHECK
+       floorplan: 1 checks failed
    * - congestion_picture.py
      - DEF with a die and no nets
      - FAIL congestion_picture: ... holds no routed signal wire on M2-M3-M4-M5-M6-M7

@@ -38,8 +38,11 @@ report_slack "after global route"
 
 # Wires estimated from the routes replace the placement model, so
 # timing is repaired again and the routes follow the moved cells.
+# Buffer removal is left out. On route-7 its first moves ripped up a
+# route on an edge of the die's south row twice, and the incremental
+# router stopped with GRT-0229 (usage 65534, a count below zero).
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

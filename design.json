@@ -88,7 +88,9 @@
       "+test=cfg_reset",
       "+test=reset_phases +seed=3",
       "+test=framing",
-      "+test=config"
+      "+test=config",
+      "+test=framing_disabled",
+      "+test=status_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -118,18 +118,37 @@ module cholesky_precoder_tb;
     end
   end
 
-  // cfg_clk first rises at 1.37 ns, off the core_clk grid
+  // cfg_clk first rises at 1.37 ns, off the core_clk grid. A stretch set
+  // in the high phase lengthens the low phase that follows once, which
+  // moves cfg_clk against core_clk.
+  real cfg_stretch;
+
   initial begin : cfg_clock
-    cfg_clk    = 1'b0;
-    cfg_period = 4.0;
-    cfg_drive  = 0.1 * cfg_period;
+    cfg_clk     = 1'b0;
+    cfg_period  = 4.0;
+    cfg_drive   = 0.1 * cfg_period;
+    cfg_stretch = 0.0;
     #1.37;
     forever begin
       cfg_clk = 1'b1;
       #(cfg_period / 2.0) cfg_clk = 1'b0;
-      #(cfg_period / 2.0);
+      #(cfg_period / 2.0 + cfg_stretch);
+      cfg_stretch = 0.0;
     end
   end
+
+  task automatic cfg_clock_shift(input real delay);
+    @(posedge cfg_clk);
+    cfg_stretch = delay;
+    @(posedge cfg_clk);
+  endtask
+
+  // A new core_clk period takes effect from the next low phase
+  task automatic core_clock_period(input real period);
+    @(posedge core_clk);
+    core_period = period;
+    core_drive  = 0.1 * period;
+  endtask
 
   // ------------------------------------------------------------------
   // Failure, notes and random numbers
@@ -274,6 +293,8 @@ module cholesky_precoder_tb;
   integer source_release   [0:1];
   reg     source_presented [0:1];
   reg     source_restart   [0:1];
+  reg     source_hold      [0:1];
+  real    transfer_time    [0:1];
   integer restart_position [0:1];
   integer gap_chance       [0:1];
   integer gap_longest      [0:1];
@@ -411,6 +432,12 @@ module cholesky_precoder_tb;
   integer    first_tone_symbol_cycle;
   integer    last_tone_symbol_cycle;
 
+  // The core's flags as the bench expects them, and the time of the last
+  // event that STATUS must follow: a flag set, or a reset released
+  reg        flags_model_on;
+  reg [2:0]  flags_model;
+  real       flags_event;
+
   task automatic stream_edge(input integer stream, input fire);
     integer position;
     integer slot;
@@ -433,7 +460,12 @@ module cholesky_precoder_tb;
         tone_symbols = tone_symbols + 1;
       end
       transfers[stream]        = transfers[stream] + 1;
+      transfer_time[stream]    = $realtime;
       last_progress            = core_cycle;
+      if (stream == CHAN && flags_model_on && !flags_model[0]) begin
+        flags_model[0] = 1'b1;
+        flags_event    = $realtime;
+      end
       source_presented[stream] = 1'b0;
       source_offset[stream]    = source_offset[stream] + 1;
       if (source_offset[stream] >= play_length[stream][position]) begin
@@ -468,7 +500,9 @@ module cholesky_precoder_tb;
     if (source_presented[stream]) return;
     position = source_position[stream];
     present  = 1'b0;
-    if (source_gap[stream] > 0) begin
+    if (source_hold[stream]) begin
+      present = 1'b0;
+    end else if (source_gap[stream] > 0) begin
       source_gap[stream] = source_gap[stream] - 1;
     end else if (position < play_count[stream]) begin
       if (source_offset[stream] > 0) present = 1'b1;
@@ -633,10 +667,13 @@ module cholesky_precoder_tb;
     else if (cfg_release_edges < 1000000) cfg_release_edges <= cfg_release_edges + 1;
   end
 
+  real last_cfg_edge;
+
   initial begin : cfg_side
     #0.001;
     forever begin
       @(posedge cfg_clk);
+      last_cfg_edge = $realtime;
       cfg_cycle = cfg_cycle + 1;
       if (cfg_cycle == 2) cfg_checks_on = 1'b1;
     end
@@ -864,6 +901,7 @@ module cholesky_precoder_tb;
     core_rst_n  = 1'b0;
     output_hold = 1'b0;
     core_resets = core_resets + 1;
+    flags_model = 3'd0;
     #(0.05 * core_period);
     if (chan_ready !== 1'b0 || sym_in_ready !== 1'b0 || sym_out_valid !== 1'b0)
       fail("chan_ready, sym_in_ready or sym_out_valid did not fall at once with core_rst_n");
@@ -872,7 +910,9 @@ module cholesky_precoder_tb;
   task automatic core_reset_release;
     repeat (4) @(posedge core_clk);
     #(0.3 * core_period);
-    core_rst_n = 1'b1;
+    core_rst_n  = 1'b1;
+    // the core leaves reset at the second edge after the release
+    flags_event = $realtime + 1.7 * core_period;
   endtask
 
   task automatic cfg_reset_assert;
@@ -887,7 +927,8 @@ module cholesky_precoder_tb;
   task automatic cfg_reset_release;
     repeat (4) @(posedge cfg_clk);
     #(0.3 * cfg_period);
-    cfg_rst_n = 1'b1;
+    cfg_rst_n   = 1'b1;
+    flags_event = $realtime + 1.7 * cfg_period;
   endtask
 
   // Core reset asserted 0.2 of a period before the next core_clk edge
@@ -1568,6 +1609,441 @@ module cholesky_precoder_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Run framing_disabled: first beats in mid-slot with an enable at 0
+  // ------------------------------------------------------------------
+  // A first beat in mid-slot ends the slot and is dropped while its
+  // enable is 0. The beats of its slot that follow stand where a slot
+  // must start, so they are dropped too: the dropped channel slot leaves
+  // no factor set, and the dropped symbol slot gives no output. Each
+  // source starts its next slot only where the slot distance of
+  // specification 5.2 stays from -1 to 2.
+  task automatic test_framing_disabled;
+    integer position;
+    integer slot;
+    integer cut_channel;
+    integer cut_first;
+    integer cut_second;
+    integer start;
+
+    for (slot = 1; slot < slot_count; slot = slot + 1)
+      if (slot_anchors[slot] != slot_anchors[0] || slot_regularization[slot] != slot_regularization[0] ||
+          slot_tones[slot] != slot_tones[0] || slot_symbols[slot] != slot_symbols[0] ||
+          slot_shift[slot] != slot_shift[0] || slot_number[slot] != slot)
+        fail("bench plan: the framing vector set needs equal slot registers and slot numbers 0 to 3");
+    cut_channel = chan_beats[1] - 64;
+    cut_first   = (sym_beats[0] / 8) * 4;
+    cut_second  = (sym_beats[3] / 8) * 4 + 3;
+
+    // Channel: slot 1 cut short by the first beat of slot 2, then slots
+    // 3, 0 and 1 whole
+    play_add(CHAN, 0, chan_beats[0], -1, 1'b1, 0, position);
+    play_add(CHAN, 1, cut_channel, -1, 1'b1, 1, position);
+    play_add(CHAN, 2, chan_beats[2], -1, 1'b1, 2, position);
+    play_add(CHAN, 3, chan_beats[3], -1, 1'b1, 3, position);
+    play_add(CHAN, 0, chan_beats[0], -1, 1'b1, 0, position);
+    play_add(CHAN, 1, chan_beats[1], -1, 1'b1, 1, position);
+
+    // Symbols: slot 0 cut short by slot 1, slots 1 and 2 meet the factors
+    // of slot 3 and are dropped, slot 3 is cut at beat 3 of a tone-symbol
+    // by the first beat of slot 0, and slot 1 meets the older factors of
+    // slot 0 and then its own
+    play_add(SYM, 0, cut_first, -1, 1'b1, 0, position);
+    play_add(SYM, 1, sym_beats[1], -1, 1'b1, 1, position);
+    play_add(SYM, 2, sym_beats[2], -1, 1'b1, 2, position);
+    play_add(SYM, 3, cut_second, -1, 1'b1, 3, position);
+    play_add(SYM, 0, sym_beats[0], -1, 1'b1, 0, position);
+    play_add(SYM, 1, sym_beats[1], -1, 1'b1, 1, position);
+    expect_slot(0, cut_first);
+    expect_slot(3, (cut_second / 4) * 4);
+    expect_slot(1, sym_beats[1]);
+
+    write_slot_registers(0, 0);
+    register_write(ADDR_CONTROL, 32'h3);
+    repeat (PARAM_SETTLE) @(posedge cfg_clk);
+    source_release[CHAN] = 1;
+    source_release[SYM]  = 0;
+
+    // Channel: CHAN_ENABLE cleared in slot 1, then the first beat of slot 2
+    wait_started(CHAN, 1, 100000, "channel slot 1");
+    register_write(ADDR_CONTROL, 32'h2);
+    repeat (PARAM_SETTLE) @(posedge cfg_clk);
+    source_release[CHAN] = 2;
+    wait_started(CHAN, 2, 20000, "the first beat of channel slot 2");
+    expect_not_ready[CHAN] = 1'b1;
+    status_poll(32'h1, 100, "after a mid-slot chan_first with CHAN_ENABLE 0");
+    register_write(ADDR_CONTROL, 32'h6);
+    status_poll(32'h0, 100, "with CLEAR_ERRORS set");
+    register_write(ADDR_CONTROL, 32'h2);
+    wait_cycles(300);
+    expect_not_ready[CHAN] = 1'b0;
+    note("mid-slot chan_first with CHAN_ENABLE 0 dropped with CHAN_FRAME_ERROR, chan_ready low until CHAN_ENABLE was set");
+
+    // The rest of channel slot 2 is dropped once CHAN_ENABLE is set
+    register_write(ADDR_CONTROL, 32'h3);
+    wait_done(CHAN, 2, 20000, "the rest of channel slot 2");
+    status_poll(32'h1, 100, "after the rest of channel slot 2");
+    register_write(ADDR_CONTROL, 32'h7);
+    status_poll(32'h0, 100, "with CLEAR_ERRORS set");
+    register_write(ADDR_CONTROL, 32'h3);
+    note($sformatf("%0d beats without chan_first after CHAN_ENABLE was set dropped with CHAN_FRAME_ERROR",
+                   chan_beats[2] - 1));
+
+    // Symbol slots 1 and 2 find the factors of slot 3, none of slot 2
+    wait_done(SYM, 0, 100000, "the symbols of slot 0");
+    source_release[SYM] = 2;
+    wait_started(SYM, 1, 20000, "symbol slot 1");
+    source_release[CHAN] = 3;
+    wait_started(SYM, 2, 100000, "symbol slot 2");
+    source_release[CHAN] = 4;
+    source_release[SYM]  = 3;
+    wait_started(SYM, 3, 100000, "symbol slot 3");
+    status_poll(32'h6, 100, "after symbol slots 1 and 2 met the factors of slot 3");
+    note("symbol slots 1 and 2 met the factors of slot 3 and were dropped with SLOT_DISCARD, so channel slot 2 left none");
+    register_write(ADDR_CONTROL, 32'h7);
+    status_poll(32'h0, 100, "with CLEAR_ERRORS set");
+
+    // Symbols: SYM_ENABLE cleared in slot 3, then the first beat of slot 0
+    register_write(ADDR_CONTROL, 32'h1);
+    repeat (PARAM_SETTLE) @(posedge cfg_clk);
+    source_release[SYM] = 4;
+    wait_started(SYM, 4, 20000, "the first beat of symbol slot 0");
+    expect_not_ready[SYM] = 1'b1;
+    status_poll(32'h2, 100, "after a mid-slot sym_in_first with SYM_ENABLE 0");
+    wait_outputs(2, 20000, "the output of symbol slot 3");
+    register_write(ADDR_CONTROL, 32'h5);
+    status_poll(32'h0, 100, "with CLEAR_ERRORS set");
+    register_write(ADDR_CONTROL, 32'h1);
+    wait_cycles(300);
+    expect_not_ready[SYM] = 1'b0;
+    note($sformatf("mid-slot sym_in_first at beat 3 of tone-symbol %0d with SYM_ENABLE 0 dropped with SYM_FRAME_ERROR, sym_in_ready low until SYM_ENABLE was set",
+                   cut_second / 4));
+
+    // The rest of symbol slot 0 is dropped once SYM_ENABLE is set, with
+    // no output before the next sym_in_first
+    register_write(ADDR_CONTROL, 32'h3);
+    start = core_cycle;
+    while (!play_done[SYM][4]) begin
+      @(posedge core_clk);
+      if (sym_out_valid === 1'b1) fail("output from symbol beats without sym_in_first at a slot start");
+      if (core_cycle - start > 40000) fail("timeout waiting for the rest of symbol slot 0");
+    end
+    status_poll(32'h2, 100, "after the rest of symbol slot 0");
+    wait_cycles(200);
+    if (sym_out_valid !== 1'b0) fail("output from symbol beats without sym_in_first at a slot start");
+    note($sformatf("%0d beats without sym_in_first after SYM_ENABLE was set dropped with SYM_FRAME_ERROR, no output",
+                   sym_beats[0] - 1));
+
+    // A proper slot start after that is solved
+    source_release[CHAN] = MAX_PLAY;
+    source_release[SYM]  = MAX_PLAY;
+    wait_traffic_done(200000);
+    status_poll(32'h6, 100, "at the end");
+    note("symbol slot 1 released the older factors of slot 0 with SLOT_DISCARD and was solved bit-exact");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run status_resets: STATUS across minimum-length resets
+  // ------------------------------------------------------------------
+  // Every channel beat is junk without chan_first, so each one taken is
+  // dropped with CHAN_FRAME_ERROR. The first dropped beat starts a status
+  // transfer, and a reset follows it by each core cycle of that transfer,
+  // with the beat at each core edge of a cfg_clk cycle. STATUS must then
+  // follow the core's flags within the bound of interface 3.2.
+  localparam integer STATUS_OFFSETS = 31;
+  localparam integer RATIO_OFFSETS  = 18;
+  localparam integer CLEAR_OFFSETS  = 80;
+  localparam real    STATUS_HOLD    = 200.0;
+
+  real    status_worst_lag;
+  real    resume_worst;
+  integer status_checks;
+  reg     phases_seen [0:3];
+
+  // STATUS is read back to back until STATUS_HOLD past the bound. A read
+  // performed later than the bound after the last event must return the
+  // flags that the bench expects.
+  task automatic status_follow(input string label);
+    reg [31:0] value;
+    real       bound;
+    real       performed;
+    real       settled;
+    real       event_time;
+
+    bound      = 9.0 * core_period + 12.0 * cfg_period;
+    event_time = flags_event;
+    settled    = -1.0;
+    while ($realtime < flags_event + bound + STATUS_HOLD) begin
+      register_read(ADDR_STATUS, value);
+      // the request was taken one cfg_clk period before reg_ack
+      performed = $realtime - cfg_drive - cfg_period;
+      if (flags_event != event_time) begin
+        event_time = flags_event;
+        settled    = -1.0;
+      end
+      if (value !== {29'd0, flags_model}) begin
+        if (performed > flags_event + bound)
+          fail($sformatf("%s: STATUS reads 0x%08h %0.3f ns after the last event, the core's flags are 0x%0h",
+                         label, value, performed - flags_event, flags_model));
+        settled = -1.0;
+      end else if (settled < 0.0) begin
+        settled = performed;
+      end
+    end
+    if (settled - flags_event > status_worst_lag) status_worst_lag = settled - flags_event;
+    status_checks = status_checks + 1;
+  endtask
+
+  // Flags cleared with the source held, then STATUS 0 and the crossing idle
+  task automatic status_quiet(input [31:0] control);
+    integer start;
+    source_hold[CHAN] = 1'b1;
+    register_write(ADDR_CONTROL, control);
+    start = core_cycle;
+    while (control[0] && source_presented[CHAN]) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 1000) fail("channel beat not taken with CHAN_ENABLE 1");
+    end
+    register_write(ADDR_CONTROL, control | 32'h4);
+    status_poll(32'h0, 100, "with CLEAR_ERRORS set");
+    register_write(ADDR_CONTROL, control);
+    flags_model = 3'd0;
+    repeat (12) @(posedge cfg_clk);
+    status_poll(32'h0, 1, "before a reset");
+  endtask
+
+  task automatic wait_chan_transfer(input integer count, input string label);
+    integer start;
+    start = core_cycle;
+    while (transfers[CHAN] == count) begin
+      @(posedge core_clk);
+      #(0.05 * core_period);
+      if (core_cycle - start > 200) fail({"no channel beat taken ", label});
+    end
+  endtask
+
+  // Kind 0 is a core reset, 1 a register port reset and 2 both at once,
+  // each 'offset' core cycles after the first dropped beat. Kind 3 is a
+  // register port reset with STATUS at CHAN_FRAME_ERROR, then a core reset
+  // 'offset' core cycles after cfg_rst_n rises. Kind 4 is a core reset
+  // 'offset' core cycles after the reg_ack of a CLEAR_ERRORS write with
+  // STATUS at CHAN_FRAME_ERROR, so that it can hit the transfer of the
+  // cleared flags. With 'second' at 0 or more, a second core reset
+  // follows the beats' return by that many core cycles.
+  task automatic status_iteration(input integer kind, input integer offset, input integer phase,
+                                  input integer second);
+    integer earlier;
+    integer taken;
+    real    position;
+    real    reset_time;
+    real    resume;
+    real    leave;
+    string  label;
+
+    label = $sformatf("reset kind %0d offset %0d phase %0d second %0d", kind, offset, phase, second);
+    status_quiet(32'h1);
+
+    // First dropped beat on a different core edge of the cfg_clk cycle
+    // for each phase
+    @(posedge cfg_clk);
+    repeat (phase + 1) @(posedge core_clk);
+    #(0.5 * core_period);
+    earlier = transfers[CHAN];
+    source_hold[CHAN] = 1'b0;
+    wait_chan_transfer(earlier, "with CHAN_ENABLE 1");
+    position = transfer_time[CHAN] - last_cfg_edge;
+    if (position < 0.0) position = position + cfg_period;
+    phases_seen[$rtoi(position / core_period) % 4] = 1'b1;
+
+    // Resets
+    taken = -1;
+    if (kind == 4) begin
+      status_poll(32'h1, 100, {label, ", before the clear"});
+      source_hold[CHAN] = 1'b1;
+      while (source_presented[CHAN]) @(posedge core_clk);
+      register_write(ADDR_CONTROL, 32'h5);
+      reset_time = $realtime - cfg_drive + (offset + 0.8) * core_period;
+      #(reset_time - $realtime);
+      core_reset_assert();
+      core_reset_release();
+    end else if (kind == 3) begin
+      status_poll(32'h1, 100, {label, ", before the resets"});
+      cfg_reset_assert();
+      cfg_reset_release();
+      #((offset + 0.25 * phase) * core_period);
+      core_reset_assert();
+      taken = transfers[CHAN];
+      core_reset_release();
+    end else begin
+      reset_time = transfer_time[CHAN] + (offset + 0.8) * core_period;
+      #(reset_time - $realtime);
+      case (kind)
+        0: begin
+          core_reset_assert();
+          core_reset_release();
+        end
+        1: begin
+          cfg_reset_assert();
+          cfg_reset_release();
+        end
+        default: begin
+          taken = transfers[CHAN];
+          fork
+            begin
+              core_reset_assert();
+              core_reset_release();
+            end
+            begin
+              cfg_reset_assert();
+              cfg_reset_release();
+            end
+          join
+        end
+      endcase
+    end
+
+    // Beats return once the core holds a bundle (interface 4.1), and an
+    // optional second core reset follows them
+    if (kind == 0) begin
+      leave   = flags_event;
+      earlier = transfers[CHAN];
+      wait_chan_transfer(earlier, {"after the core reset, ", label});
+      resume = transfer_time[CHAN] - leave;
+      if (resume > resume_worst) resume_worst = resume;
+      if (resume > 10.0 * core_period + 8.0 * cfg_period)
+        fail($sformatf("%s: first beat taken %0.3f ns after the core left reset", label, resume));
+      if (second >= 0) begin
+        reset_time = transfer_time[CHAN] + (second + 0.8) * core_period;
+        #(reset_time - $realtime);
+        core_reset_assert();
+        core_reset_release();
+        earlier = transfers[CHAN];
+        wait_chan_transfer(earlier, {"after the second core reset, ", label});
+      end
+    end
+
+    status_follow(label);
+
+    // Both enables at 0 after a register port reset
+    if (kind >= 1 && kind <= 3) begin
+      if (taken >= 0 && transfers[CHAN] != taken)
+        fail($sformatf("%s: channel beats taken after the core reset with CHAN_ENABLE at its reset value 0", label));
+      if (!chan_valid) fail("bench plan: the channel source was not presenting a beat");
+      expect_not_ready[CHAN] = 1'b1;
+      wait_cycles(40);
+      expect_not_ready[CHAN] = 1'b0;
+      registers_expect_shadow({label, ", after the register port reset"});
+    end
+  endtask
+
+  // Register port reset 'offset' cfg_clk cycles after the reg_ack of a
+  // write that sets CHAN_ENABLE, with both clocks at the same period. At
+  // offset -1 the reset comes in the request's cycle and loses the write.
+  task automatic ratio_iteration(input integer offset, output reg written);
+    reg [31:0] unused;
+    reg        done;
+    real       request_time;
+    string     label;
+
+    label = $sformatf("1:1 register port reset %0d cycles after reg_ack", offset);
+    status_quiet(32'h0);
+    source_hold[CHAN] = 1'b0;
+    wait_cycles(2);
+    fork
+      register_access(1'b1, ADDR_CONTROL, 32'h1, 1'b0, unused, done);
+      begin
+        wait (reg_req === 1'b1);
+        @(posedge cfg_clk);
+        request_time = $realtime;
+        #(request_time + (offset + 2) * cfg_period - 0.5 - $realtime);
+        cfg_reset_assert();
+        cfg_reset_release();
+      end
+    join
+    if (offset >= 0 && !done) fail({label, ": the write was lost"});
+    status_follow(label);
+    if (!chan_valid) fail("bench plan: the channel source was not presenting a beat");
+    expect_not_ready[CHAN] = 1'b1;
+    wait_cycles(40);
+    expect_not_ready[CHAN] = 1'b0;
+    registers_expect_shadow({label, ", after the register port reset"});
+    written = flags_model[0];
+  endtask
+
+  task automatic test_status_resets;
+    integer position;
+    integer kind;
+    integer offset;
+    integer phase;
+    integer second;
+    integer written;
+    integer phase_count;
+    reg     taken;
+    real    rated_lag;
+
+    status_worst_lag = 0.0;
+    resume_worst     = 0.0;
+    status_checks    = 0;
+    for (phase = 0; phase < 4; phase = phase + 1) phases_seen[phase] = 1'b0;
+    flags_model      = 3'd0;
+    flags_model_on   = 1'b1;
+    play_add(CHAN, -1, 1000000000, -1, 1'b0, 0, position);
+
+    // Each reset alone and both at once, in each cycle of a status transfer
+    for (kind = 0; kind < 3; kind = kind + 1)
+      for (offset = 0; offset < STATUS_OFFSETS; offset = offset + 1)
+        for (phase = 0; phase < 4; phase = phase + 1)
+          status_iteration(kind, offset, phase, -1);
+    phase_count = 0;
+    for (phase = 0; phase < 4; phase = phase + 1) phase_count = phase_count + phases_seen[phase];
+    if (phase_count != 4) fail($sformatf("bench plan: the first dropped beat fell on %0d of 4 core edges of a cfg cycle", phase_count));
+    note($sformatf("core reset, register port reset and both, 0 to %0d core cycles after the first dropped beat, at each core edge of a cfg cycle",
+                   STATUS_OFFSETS - 1));
+
+    // Two core resets, the second after the beats return
+    for (offset = 2; offset <= 4; offset = offset + 1)
+      for (second = 15; second <= 21; second = second + 1)
+        for (phase = 0; phase < 4; phase = phase + 1)
+          status_iteration(0, offset, phase, second);
+    note("two core resets, the second 15 to 21 core cycles after the dropped beats returned");
+
+    // Register port reset with STATUS set, then a core reset
+    for (offset = 0; offset <= 12; offset = offset + 1)
+      for (phase = 0; phase < 2; phase = phase + 1)
+        status_iteration(3, offset, phase, -1);
+    note("register port reset with STATUS set, then a core reset 0 to 12 core cycles after cfg_rst_n rose");
+
+    // Core reset in the transfer of flags cleared by CLEAR_ERRORS
+    for (offset = 0; offset < CLEAR_OFFSETS; offset = offset + 1)
+      for (phase = 0; phase < 2; phase = phase + 1)
+        status_iteration(4, offset, phase, -1);
+    note($sformatf("core reset 0 to %0d core cycles after a CLEAR_ERRORS write with STATUS set", CLEAR_OFFSETS - 1));
+    note($sformatf("after every core reset the dropped beats returned within %0.3f ns of the core leaving reset",
+                   resume_worst));
+    rated_lag = status_worst_lag;
+    $display("FIGURE status_lag_ns %0.3f", rated_lag);
+    note($sformatf("%0d STATUS checks at 1.0 GHz and 250 MHz, worst lag %0.3f ns, bound %0.1f ns", status_checks,
+                   rated_lag, 9.0 * core_period + 12.0 * cfg_period));
+
+    // Bundle crossing at a 1:1 ratio, the register port reset in each cfg
+    // cycle of a transfer, at four phases of cfg_clk against core_clk
+    core_clock_period(cfg_period);
+    status_worst_lag = 0.0;
+    status_checks    = 0;
+    written          = 0;
+    for (phase = 0; phase < 4; phase = phase + 1) begin
+      cfg_clock_shift(0.25 * cfg_period);
+      for (offset = -1; offset < RATIO_OFFSETS; offset = offset + 1) begin
+        ratio_iteration(offset, taken);
+        written = written + taken;
+      end
+    end
+    note($sformatf("1:1 clocks: %0d register port resets -1 to %0d cycles after reg_ack, the core took the write before the reset values in %0d, CHAN_ENABLE 0 after every one",
+                   4 * (RATIO_OFFSETS + 1), RATIO_OFFSETS - 1, written));
+    note($sformatf("1:1 clocks: STATUS worst lag %0.3f ns, bound %0.1f ns", status_worst_lag,
+                   9.0 * core_period + 12.0 * cfg_period));
+  endtask
+
+  // ------------------------------------------------------------------
   // Run config: register map and enables
   // ------------------------------------------------------------------
   task automatic test_config;
@@ -1803,6 +2279,10 @@ module cholesky_precoder_tb;
     request_result      = 32'd0;
     core_resets         = 0;
     cfg_resets          = 0;
+    flags_model_on      = 1'b0;
+    flags_model         = 3'd0;
+    flags_event         = 0.0;
+    last_cfg_edge       = 0.0;
     slot_count          = 0;
     shadow_reset();
     for (stream = 0; stream < 2; stream = stream + 1) begin
@@ -1813,6 +2293,8 @@ module cholesky_precoder_tb;
       source_release[stream]   = MAX_PLAY;
       source_presented[stream] = 1'b0;
       source_restart[stream]   = 1'b0;
+      source_hold[stream]      = 1'b0;
+      transfer_time[stream]    = 0.0;
       restart_position[stream] = 0;
       gap_chance[stream]       = 0;
       gap_longest[stream]      = 1;
@@ -1851,6 +2333,7 @@ module cholesky_precoder_tb;
     case (test_name)
       "config":                                    case_name = "slots";
       "core_reset", "cfg_reset", "reset_phases":   case_name = "resets";
+      "framing_disabled", "status_resets":         case_name = "framing";
       default:                                     case_name = test_name;
     endcase
     load_case(case_name);
@@ -1859,16 +2342,18 @@ module cholesky_precoder_tb;
         test_name == "core_reset")
       play_all_slots();
     case (test_name)
-      "workload":     test_workload();
-      "slots":        test_slots();
-      "stalls":       test_stalls(seed);
-      "extremes":     test_extremes();
-      "core_reset":   test_core_reset();
-      "cfg_reset":    test_cfg_reset();
-      "reset_phases": test_reset_phases();
-      "framing":      test_framing();
-      "config":       test_config();
-      default:        fail({"unknown test ", test_name});
+      "workload":         test_workload();
+      "slots":            test_slots();
+      "stalls":           test_stalls(seed);
+      "extremes":         test_extremes();
+      "core_reset":       test_core_reset();
+      "cfg_reset":        test_cfg_reset();
+      "reset_phases":     test_reset_phases();
+      "framing":          test_framing();
+      "framing_disabled": test_framing_disabled();
+      "status_resets":    test_status_resets();
+      "config":           test_config();
+      default:            fail({"unknown test ", test_name});
     endcase
     if (bench_failed) begin
       #1.0;

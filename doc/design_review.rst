@@ -74,9 +74,11 @@ are named by their plusargs (test=NAME).
      - A reset 200 ps before an edge leaves chan_ready high at that edge,
        and a register behind a closed clock gate never sees its reset
      - moderate
-     - Ready outputs, sym_out_valid and reg_ack are gated by the
-       synchronizer output, and the reset is ORed into every gate enable
-     - test=core_reset, test=cfg_reset, four-state simulation
+     - Ready outputs, sym_out_valid and reg_ack are gated by the reset
+       pin, bounded at 100 ps from it, and the reset is ORed into every
+       gate enable
+     - test=core_reset, test=cfg_reset, four-state simulation; the 100 ps
+       bound is not yet met on a layout (runs/route_7.rst)
    * - R7
      - A flop beside a macro input meets the macro's 50 ps hold (55 ps
        derated) with about 20 ps to spare at FF on each of 848 inputs
@@ -135,7 +137,7 @@ are named by their plusargs (test=NAME).
      - moderate
      - The beat starts a new slot only when the stream's enable is 1, and
        is dropped otherwise
-     - test=framing
+     - test=framing_disabled
    * - S4
      - After a core reset the block drops symbol slot k+1 and solves k+2,
        and the output carries no slot number, so the downstream cannot

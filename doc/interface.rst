@@ -149,10 +149,12 @@ within that bound after the core leaves reset.
 4.1 Core reset
 --------------
 
-core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid within
-100 ps at the slow corner. A transfer at an edge less than 100 ps after
-core_rst_n falls may or may not be taken, and is lost either way. One at a
-later edge is not taken. By the second rising edge of
+core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid, and the
+constraints bound each at 100 ps from the pin at the slow corner. A
+transfer at an edge less than 100 ps after core_rst_n falls may or may
+not be taken, and is lost either way. One at a later edge is not taken.
+No layout has met the bound yet. On the latest one, after repair at
+global routing, sym_out_valid took 161.5 ps, and no figure is signed off. By the second rising edge of
 core_clk in reset every core register is cleared: all factor sets, partial slots, tone-symbols in flight and the
 core's copy of the configuration are lost, and both factor pairs are free.
 The register port is not affected and keeps its values. After core_rst_n
@@ -167,8 +169,9 @@ section 5.2) pairs the streams again.
 4.2 Register port reset
 -----------------------
 
-cfg_rst_n low drops reg_ack within 100 ps at the slow corner, so reg_ack
-is low at every cfg_clk edge later than that. The reset returns every
+cfg_rst_n low drops reg_ack, and the constraints bound it at 100 ps from
+the pin at the slow corner, so that reg_ack is low at every cfg_clk edge
+later than that. No layout has signed off the bound yet. The reset returns every
 register to its reset value by the second rising edge of cfg_clk in
 reset. A request in
 progress is lost. The crossing register keeps its value through the reset,

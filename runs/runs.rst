@@ -281,9 +281,19 @@ that decided something have a record of their own below the table.
      - +6.4 (sign-off, func, FF)
      - none (no congestion warning)
      - 0 markers (1 h 29 min at 10 threads, 30.9 GB)
+   * - route-7
+     - 89e4d2f, flow of ca79051, box of RTL freeze, from an empty build folder
+     - global route; the hold repair there was stopped after 3 h 15 min (runs/route_7.rst)
+     - n/a
+     - n/a
+     - -195.1 (sym_out_valid; register paths -95.7)
+     - -4.1
+     - -11.1
+     - n/a
+     - n/a
 
-From place-5 on, the outline is derived from the netlist at each clean
-build (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
+From place-5 to rebuild-6 the outline was derived from the netlist at
+each clean build, and route-7 takes the box of RTL freeze (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
 synchronizer stage off the end of the cfg_clk segment of chain 0, and its
 slack is the ideal-clock figure that the clock tree stage starts from.
 The slack of route-1 is the flow's own estimate with global-route
@@ -322,6 +332,7 @@ Records:
 - :doc:`eco_6`
 - :doc:`eco_7`
 - :doc:`rebuild_6`
+- :doc:`route_7`
 - :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

@@ -17,17 +17,23 @@ pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
-**Status: not signed off.** The project's own bus-length check fails
-on the last layout (signoff/pending). The RTL, constraints and outline of
-the commits after ec97c61 (framing at mid-slot first beats, the status
-crossing after a core reset, reset-to-port bounds of 100 ps and the box
-frozen at RTL freeze) have not been laid out yet. The last layout, run
-eco-6 (runs/eco_6.rst), was built from the RTL of commit a47a775 at a
-box derived from its netlist, 326.160 x 204.120 um, not the frozen
-327.024 x 204.660 um. Its whole `signoff run` ended `SIGNOFF PASS
-cholesky_precoder: 29 passed`, and a rebuild from an empty folder on a
-new machine repeated it (rebuild-6, runs/rebuild_6.rst). Its figures
-fill the table below.
+**Status: not signed off.** The RTL of commit 89e4d2f (a mid-slot first
+beat with its enable at 0 is dropped, STATUS after a core reset early in
+a status transfer, the reset pins gating the ports) has no routed
+layout. Its run, route-7, lays it out in the box frozen at RTL freeze
+(327.024 x 204.660 um, now the flow's default, checked by
+check_floorplan.tcl) with the reset-to-port bounds of 100 ps. It stopped
+in the hold repair at global routing, after 3 h 15 min, without writing
+7_1_groute (runs/route_7.rst). chan_ready and sym_out_valid miss the
+100 ps bound on its placement (281.5 and 295.1 ps at SS; 161.5 ps for
+sym_out_valid after setup repair at global routing). signoff/pending
+lists that miss and the bus-length miss of the last routed layout. That
+layout, run eco-6, is the RTL of commit a47a775 at the box that the flow
+then derived from the netlist, 326.160 x 204.120 um; its whole `signoff
+run` ended `SIGNOFF PASS cholesky_precoder: 29 passed`, and a rebuild
+from an empty folder repeated it (runs/rebuild_6.rst). The table below
+gives eco-6's figures, which are not those of the current RTL or
+outline.
 
 ## Targets and results
 
@@ -45,7 +51,7 @@ checks ran in the same command on the same database.
 | Shift mode | setup and hold met at 100 MHz | setup +80.7 ps at SS (a port path); hold +6.4 ps at FF | signoff slack, eco-6 10_final |
 | Slew | 320 ps at SS (Liberty limit) | passes at every corner in both modes (worst 304.6 ps at SS) | signoff electrical, eco-6 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
-| Function | bit-exact to the model | 10 of 10 bench runs pass on the RTL; gate simulation passes on the synthesized and the final netlist (20 of 20) | bench; gatesim, eco-6 10_final |
+| Function | bit-exact to the model | eco-6: 10 of 10 bench runs on its RTL, gate simulation on its synthesized and final netlists (20 of 20); the current RTL passes all twelve runs in Verilator (scripts/run_bench.sh, not a sign-off run) | bench; gatesim, eco-6 10_final |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | coverage |
 | Mutants | 85% of all, 70% of control | 28 of 30, 20 of 20 in control; two survivors that cannot change an output | mutants, runs/function_2.rst |
 | Equivalence | final netlist against synthesis and RTL | equiv passes; rtl passes (13,390 of 13,410 registers' next states proved, 0 differences in 64 random runs of 20,000 cycles) | equiv, rtl, eco-6 10_final |
@@ -68,8 +74,8 @@ Closed:
 
 - Specification, interface, integration notes and the design review
   table (doc/), with every finding tied to a run.
-- Bit-exact reference model and vectors. The full RTL passes all ten bench
-  runs, coverage and the mutant bar, and gate simulation passes on
+- Bit-exact reference model and vectors. The current RTL passes all
+  twelve bench runs in Verilator; eco-6's RTL passed the ten bench runs then listed, coverage and the mutant bar, and gate simulation passes on
   eco-6's synthesized and final netlists.
 - RTL freeze at commit a47a775, with the outline it gives; reopened once,
   from 754baff, for the rtl check (runs/rtl_freeze.rst). The rtl check
@@ -101,6 +107,16 @@ Closed:
 
 Open:
 
+- Route-7, the current RTL in the frozen box, is not routed: the hold
+  repair at global routing ran 3 h 15 min and was stopped, after a first
+  try had stopped on GRT-0229 in the setup repair (runs/route_7.rst).
+  Detailed routing, the ECO stages and sign-off remain to run, with
+  `make signoff` from an empty build folder.
+- The reset-to-port paths are bounded at 100 ps (interface 4.1 and
+  4.2). chan_ready and sym_out_valid, whose pins lie about 170 and 265
+  um from core_rst_n, missed it on route-7's placement and global
+  route, and no routed figure exists. flow/eco_vt.tcl judges its swaps
+  without these paths, which would otherwise hide every register path.
 - The read buses of five of the eight banks exceed 1.3 times their
   Manhattan distance on eco-6 (worst 3.724, factor bank 3's rd_out[25];
   the project's own check, not a sign-off item): 61 bits in all, 56 of
@@ -186,7 +202,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`) |
 | `make test-early` | `signoff run --early` on the placed database |
 | `make feed-points` | Writes the supply feed points again and compares them with the committed file |
-| `scripts/run_bench.sh` | The ten bench runs in Verilator without signoff |
+| `scripts/run_bench.sh` | The twelve bench runs in Verilator without signoff |
 | `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
 
 `make signoff` runs outside CI. From an empty build folder, rebuild-6

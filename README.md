@@ -75,7 +75,10 @@ Closed:
 - Specification, interface, integration notes and the design review
   table (doc/), with every finding tied to a run.
 - Bit-exact reference model and vectors. The current RTL passes all
-  twelve bench runs in Verilator; eco-6's RTL passed the ten bench runs then listed, coverage and the mutant bar, and gate simulation passes on
+  twelve bench runs; `signoff run --only lock,design,bench,coverage,mutants`
+  passed on commit 3d72ba4 (bench 16 items, coverage, mutants with two
+  survivors: gram_array.v:189 reset stuck at 1, solve_forward.v:133 pc
+  bit 4 stuck at 1); eco-6's RTL passed the ten bench runs then listed, coverage and the mutant bar, and gate simulation passes on
   eco-6's synthesized and final netlists.
 - RTL freeze at commit a47a775, with the outline it gives; reopened once,
   from 754baff, for the rtl check (runs/rtl_freeze.rst). The rtl check

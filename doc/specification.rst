@@ -321,10 +321,15 @@ slots apart.
 
 The distance between the streams is the slot that the channel source
 starts next less the slot that the symbol source starts next. The sources
-must keep it from -1 to 2 at all times, because a core reset can come at
-any time. At small N the block's buffers would let the channel run
-further ahead. Slots lost to framing errors count toward this distance.
-Beyond it the pairing stays wrong until a core reset.
+must keep it from -1 to 2, except that after a core reset the channel
+source may start one slot more before the symbol source starts its next
+slot, because the block takes no symbol beat until it holds a factor set
+formed since the reset. At small N the block's buffers would let the
+channel run further ahead. Slots lost to framing errors count toward this
+distance. Beyond it the pairing stays wrong until a core reset at a
+distance from -1 to 2. A core reset at a distance outside that range, as
+in the time after a reset allowed above, leaves the pairing wrong until a
+core reset inside it.
 
 Beats dropped after a core reset set the frame error flags of section 5.3,
 because the streams resume in mid-slot. Software clears them with

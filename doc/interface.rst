@@ -192,10 +192,15 @@ only at the next one, so two edges clear every register. The remaining two
 flush the crossing's synchronizers, which have no reset. The two resets
 may overlap in any way.
 
-A core reset can lower the status request for less time than the cfg
-side needs to see it low. After a core reset the core therefore sends its
-flags twice, and the second send starts from a full idle round. A
-register port reset holds the bundle request low for at least 6 cfg_clk
+A core reset can leave a status request of any length in the cfg side's
+synchronizer, and the cfg side then acknowledges it after the core has
+left reset, possibly while the core's next round is in flight. The core
+therefore starts a new status round whenever the handshake is idle, not
+only when its flags change, and a round that a stale acknowledge
+completes is followed by one that carries the flags. Shortly after a core
+reset STATUS can show part of the flags from before the reset for up to
+one round, because the cfg side can take the word while the core loads
+the cleared one. A register port reset holds the bundle request low for at least 6 cfg_clk
 periods, which the core sees at every clock ratio of specification
 section 6.
 

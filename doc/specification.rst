@@ -381,6 +381,8 @@ description.
 
 The configuration bundle crosses into core_clk by a four-phase request and
 acknowledge with two-stage synchronizers, and status returns the same way.
+The core starts a status round whenever that handshake is idle, so its
+flags are sent again in every round.
 The crossing register on the cfg side loads only while its request and the
 synchronized acknowledge are both low, so the bundle is stable whenever the
 core can sample it. Each side acts on a change of the other side's flag at

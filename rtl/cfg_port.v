@@ -16,8 +16,7 @@ module cfg_port (
   input  wire        bundle_need,
   input  wire [2:0]  status_word,
   input  wire        status_req,
-  output reg         status_ack,
-  output reg         status_need
+  output reg         status_ack
 );
 
   localparam [5:0]  ADDR_CONTROL        = 6'h00;
@@ -210,14 +209,12 @@ module cfg_port (
     if (rst) begin
       status <= 3'd0;
       status_ack <= 1'b0;
-      status_need <= 1'b1;
     end else begin
       if (status_req_sync) begin
         status <= status_word;
       end
       if (status_capture) begin
         status_ack <= 1'b1;
-        status_need <= 1'b0;
       end else if (!status_req_sync) begin
         status_ack <= 1'b0;
       end

@@ -11,7 +11,6 @@ module cfg_receiver (
   output reg  [2:0]  status_word,
   output reg         status_req,
   input  wire        status_ack,
-  input  wire        status_need,
   input  wire        chan_frame_error,
   input  wire        sym_frame_error,
   input  wire        slot_discard,
@@ -109,7 +108,6 @@ module cfg_receiver (
   // ==================================================================
 
   wire status_ack_sync;
-  wire status_need_sync;
 
   sync_2ff status_ack_sync_stage (
     .clk (clk),
@@ -117,32 +115,23 @@ module cfg_receiver (
     .q   (status_ack_sync)
   );
 
-  sync_2ff status_need_sync_stage (
-    .clk (clk),
-    .d   (status_need),
-    .q   (status_need_sync)
-  );
-
-  // The flags are sent twice after a core reset. A reset can lower the
-  // request for less than the cfg side's synchronizer needs to see it,
-  // and the cfg side then completes the first send with the word that
-  // was in flight. The second send always starts from a full idle round.
-  reg  [1:0] status_resend;
-  wire       status_idle;
-  wire       status_load;
+  // A new round starts whenever the handshake is idle, whether or not
+  // the flags have changed. A core reset can leave a request of any
+  // length in the cfg side's synchronizer, and its acknowledge can then
+  // complete a later round before the cfg side has taken that round's
+  // word. Each later round sends the flags again, so the cfg side holds
+  // them within one more round.
+  wire status_idle;
+  wire status_load;
 
   assign status_idle = ~status_req & ~status_ack_sync;
-  assign status_load = ~rst & status_idle & ((status_resend != 2'd0) | status_need_sync | (flags != status_word));
+  assign status_load = ~rst & status_idle;
 
   always @(posedge clk) begin
     if (rst) begin
       status_req <= 1'b0;
-      status_resend <= 2'd2;
     end else if (status_load) begin
       status_req <= 1'b1;
-      if (status_resend != 2'd0) begin
-        status_resend <= status_resend - 2'd1;
-      end
     end else if (status_req & status_ack_sync) begin
       status_req <= 1'b0;
     end

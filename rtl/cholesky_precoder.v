@@ -70,7 +70,6 @@ module cholesky_precoder (
   wire [2:0]  status_word;
   wire        status_req;
   wire        status_ack;
-  wire        status_need;
 
   cfg_port port (
     .clk         (cfg_clk),
@@ -87,8 +86,7 @@ module cholesky_precoder (
     .bundle_need (bundle_need),
     .status_word (status_word),
     .status_req  (status_req),
-    .status_ack  (status_ack),
-    .status_need (status_need)
+    .status_ack  (status_ack)
   );
 
   // The reset pin gates reg_ack directly, so that it falls within 100 ps
@@ -117,7 +115,6 @@ module cholesky_precoder (
     .status_word        (status_word),
     .status_req         (status_req),
     .status_ack         (status_ack),
-    .status_need        (status_need),
     .chan_frame_error   (chan_frame_error),
     .sym_frame_error    (sym_frame_error),
     .slot_discard       (slot_discard),

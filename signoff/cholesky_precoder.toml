@@ -122,7 +122,7 @@ reason = "asynchronous assertion, release through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["bundle_req", "bundle_ack", "bundle_need", "port.status_req", "port.status_ack", "port.status_need"]
+from   = ["bundle_req", "bundle_ack", "bundle_need", "port.status_req", "port.status_ack"]
 reason = "four-phase handshake flags of the configuration and status transfers"
 
 [[crossing]]

@@ -1752,17 +1752,23 @@ module cholesky_precoder_tb;
   localparam integer STATUS_OFFSETS = 31;
   localparam integer RATIO_OFFSETS  = 18;
   localparam integer CLEAR_OFFSETS  = 80;
+  localparam integer SECOND_OFFSETS = 40;
+  localparam integer ERROR_OFFSETS  = 40;
+  localparam integer SECOND_PHASES  = 2;
+  localparam integer RATIO_SECONDS  = 16;
   localparam real    STATUS_HOLD    = 200.0;
 
   real    status_worst_lag;
   real    resume_worst;
   integer status_checks;
   reg     phases_seen [0:3];
+  integer error_earliest;
+  integer error_latest;
 
-  // STATUS is read back to back until STATUS_HOLD past the bound. A read
+  // STATUS is read back to back until 'hold' past the bound. A read
   // performed later than the bound after the last event must return the
   // flags that the bench expects.
-  task automatic status_follow(input string label);
+  task automatic status_follow(input string label, input real hold);
     reg [31:0] value;
     real       bound;
     real       performed;
@@ -1772,7 +1778,7 @@ module cholesky_precoder_tb;
     bound      = 9.0 * core_period + 12.0 * cfg_period;
     event_time = flags_event;
     settled    = -1.0;
-    while ($realtime < flags_event + bound + STATUS_HOLD) begin
+    while ($realtime < flags_event + bound + hold) begin
       register_read(ADDR_STATUS, value);
       // the request was taken one cfg_clk period before reg_ack
       performed = $realtime - cfg_drive - cfg_period;
@@ -1921,7 +1927,7 @@ module cholesky_precoder_tb;
       end
     end
 
-    status_follow(label);
+    status_follow(label, STATUS_HOLD);
 
     // Both enables at 0 after a register port reset
     if (kind >= 1 && kind <= 3) begin
@@ -1960,13 +1966,97 @@ module cholesky_precoder_tb;
       end
     join
     if (offset >= 0 && !done) fail({label, ": the write was lost"});
-    status_follow(label);
+    status_follow(label, STATUS_HOLD);
     if (!chan_valid) fail("bench plan: the channel source was not presenting a beat");
     expect_not_ready[CHAN] = 1'b1;
     wait_cycles(40);
     expect_not_ready[CHAN] = 1'b0;
     registers_expect_shadow({label, ", after the register port reset"});
     written = flags_model[0];
+  endtask
+
+  // Two core resets with STATUS at CHAN_FRAME_ERROR. The second follows
+  // the beat dropped after the first by 'second' core cycles, and the
+  // next beat is taken 'error' core cycles after chan_ready returns.
+  // STATUS must then hold the flag for one more status round.
+  task automatic second_reset_iteration(input integer second, input integer error, input integer phase);
+    integer earlier;
+    integer start;
+    integer delay;
+    real    leave;
+    real    resume;
+    real    reset_time;
+    string  label;
+
+    label = $sformatf("two core resets, second %0d, error %0d, phase %0d", second, error, phase);
+
+    // First reset, with a beat waiting in it
+    @(posedge core_clk);
+    #(0.8 * core_period);
+    core_reset_assert();
+    source_hold[CHAN] = 1'b0;
+    core_reset_release();
+    leave   = flags_event;
+    earlier = transfers[CHAN];
+    wait_chan_transfer(earlier, {"after the first core reset, ", label});
+    source_hold[CHAN] = 1'b1;
+    resume = transfer_time[CHAN] - leave;
+    if (resume > resume_worst) resume_worst = resume;
+    if (resume > 10.0 * core_period + 8.0 * cfg_period)
+      fail($sformatf("%s: first beat taken %0.3f ns after the core left reset", label, resume));
+
+    // Second reset
+    reset_time = transfer_time[CHAN] + (second + 0.8) * core_period;
+    #(reset_time - $realtime);
+    core_reset_assert();
+    core_reset_release();
+    leave = flags_event;
+
+    // Next beat, counted from the first edge that can take it
+    start = core_cycle;
+    @(posedge core_clk);
+    #(0.05 * core_period);
+    while (chan_ready !== 1'b1) begin
+      @(posedge core_clk);
+      #(0.05 * core_period);
+      if (core_cycle - start > 200) fail({"chan_ready low after the second core reset, ", label});
+    end
+    repeat (error) begin
+      @(posedge core_clk);
+      #(0.05 * core_period);
+    end
+    earlier = transfers[CHAN];
+    source_hold[CHAN] = 1'b0;
+    wait_chan_transfer(earlier, {"after the second core reset, ", label});
+    source_hold[CHAN] = 1'b1;
+    delay = $rtoi((transfer_time[CHAN] - leave) / core_period + 0.5);
+    if (delay < error_earliest) error_earliest = delay;
+    if (delay > error_latest) error_latest = delay;
+
+    status_follow(label, 8.0 * core_period + 8.0 * cfg_period);
+  endtask
+
+  // Phase p runs with cfg_clk p/phases of a core_clk period later. A last
+  // shift completes the period, so the sections after the sweep keep their
+  // phase of cfg_clk against core_clk.
+  task automatic second_reset_sweep(input integer seconds, input integer errors, input integer phases);
+    integer second;
+    integer error;
+    integer phase;
+
+    status_quiet(32'h3);
+    source_hold[CHAN] = 1'b0;
+    status_poll(32'h1, 100, "before the core reset pairs");
+    source_hold[CHAN] = 1'b1;
+    error_earliest = 1000000;
+    error_latest   = -1;
+    for (phase = 0; phase < phases; phase = phase + 1) begin
+      if (phase > 0) cfg_clock_shift(core_period / phases);
+      for (second = 0; second < seconds; second = second + 1)
+        for (error = 0; error < errors; error = error + 1)
+          second_reset_iteration(second, error, phase);
+    end
+    if (phases > 1) cfg_clock_shift(core_period / phases);
   endtask
 
   task automatic test_status_resets;
@@ -2017,6 +2107,11 @@ module cholesky_precoder_tb;
       for (phase = 0; phase < 2; phase = phase + 1)
         status_iteration(4, offset, phase, -1);
     note($sformatf("core reset 0 to %0d core cycles after a CLEAR_ERRORS write with STATUS set", CLEAR_OFFSETS - 1));
+
+    // Second core reset in each core cycle of the status rounds after a first
+    second_reset_sweep(SECOND_OFFSETS, ERROR_OFFSETS, SECOND_PHASES);
+    note($sformatf("two core resets at %0d phases, the second 0 to %0d core cycles after the beat dropped after the first, the next beat %0d to %0d core cycles after the core left the second",
+                   SECOND_PHASES, SECOND_OFFSETS - 1, error_earliest, error_latest));
     note($sformatf("after every core reset the dropped beats returned within %0.3f ns of the core leaving reset",
                    resume_worst));
     rated_lag = status_worst_lag;
@@ -2039,6 +2134,11 @@ module cholesky_precoder_tb;
     end
     note($sformatf("1:1 clocks: %0d register port resets -1 to %0d cycles after reg_ack, the core took the write before the reset values in %0d, CHAN_ENABLE 0 after every one",
                    4 * (RATIO_OFFSETS + 1), RATIO_OFFSETS - 1, written));
+
+    // Two core resets at 1:1, over one status round of each offset
+    second_reset_sweep(RATIO_SECONDS, RATIO_SECONDS, 1);
+    note($sformatf("1:1 clocks: two core resets, the second 0 to %0d cycles after the beat dropped after the first, the next beat %0d to %0d cycles after the core left the second",
+                   RATIO_SECONDS - 1, error_earliest, error_latest));
     note($sformatf("1:1 clocks: STATUS worst lag %0.3f ns, bound %0.1f ns", status_worst_lag,
                    9.0 * core_period + 12.0 * cfg_period));
   endtask
@@ -2321,7 +2421,7 @@ module cholesky_precoder_tb;
 
   initial begin : watchdog
     wait (test_name.len() > 0);
-    watchdog_ns = (test_name == "workload") ? 1500000 : 1000000;
+    watchdog_ns = (test_name == "workload" || test_name == "status_resets") ? 1500000 : 1000000;
     #(watchdog_ns * 1.0);
     fail($sformatf("watchdog: %s still running after %0d ns", test_name, watchdog_ns));
   end

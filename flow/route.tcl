@@ -16,6 +16,40 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 set_wire_rc -clock -layer $cts_wire_layer
 
 # ------------------------------------------------------------------
+# SRAM clock pins
+# ------------------------------------------------------------------
+# Each SRAM's clock pin lies at the far corner of its pin edge, where
+# only M2 and M3 reach it. On the tree's shared leaf net the global
+# router took the net there and back on those layers, and registers on
+# the same net came 150 ps late at the fast corner (hold -148 ps at 727
+# endpoints, runs/route_7.rst). A buffer next to each pin puts that
+# stretch on a net of its own.
+
+set block [ord::get_db_block]
+set macro_clock_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin_box [[$inst findITerm clk] getBBox]
+  set box [$inst getBBox]
+  set y [expr {[$pin_box yMin] / 1000.0 - 3.0}]
+  if {[$pin_box xMin] - [$box xMin] < [$box xMax] - [$pin_box xMax]} {
+    set x [expr {[$box xMin] / 1000.0 - 4.5}]
+  } else {
+    set x [expr {[$box xMax] / 1000.0 + 3.0}]
+  }
+  incr macro_clock_buffers
+  insert_buffer -buffer_cell [lindex $cts_buffers end] -load_pins [get_pins [$inst getName]/clk] \
+    -location [list $x $y] -buffer_name macro_clkbuf_$macro_clock_buffers \
+    -net_name macro_clk_$macro_clock_buffers
+  [[$inst findITerm clk] getNet] setSigType CLOCK
+}
+puts "SRAM clock pins buffered: $macro_clock_buffers"
+detailed_placement
+global_connect
+
+# ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
 # Lower layers are derated more, because M2 and M3 carry the pin

@@ -1,0 +1,109 @@
+..
+   ------------------------------------------------------------------
+   route_8.rst : the mended RTL laid out and signed off
+   ------------------------------------------------------------------
+
+=======
+Route-8
+=======
+
+Route-8 lays out the RTL of commit 0b8a182 (status rounds whenever the
+status handshake is idle, on top of route-7's mends) with the bench of
+78dd70a and the flow of commit 2f1e9ff, in the box frozen at RTL freeze
+(327.024 x 204.660 um). It started from an empty build folder on
+2026-12-28 with ``make THREADS=10 finish``; the stages from global
+routing on ran at 12 threads.
+
+1 Outline
+=========
+
+The floorplan log reads::
+
+   FLOORPLAN derived box 325.87 x 203.67 um, used 327.024 x 204.660 um
+   FLOORPLAN L area 50196.5 um2, utilization 45.6%
+
+2 Hold at global routing
+========================
+
+Route-7's global routing read hold -148.4 ps at FF (TNS -9,980.7 ps, 727
+endpoints), and its hold repair ran for 3 h 15 min without ending. A
+global route of route-7's 6_3_fix with the same settings (4 threads,
+4 minutes) gave the same figures and showed the cause. The worst path
+captures at a write-data register of factor bank 1, whose clock leaf
+buffer hangs on clknet_5_14__leaf_core_clk. That net also carries the
+clock pins of factor banks 2 and 3, which lie at the north end of their
+pin channel (83.58 um up the macro, 1.3 um below the die's edge). The
+router took the net along the strip above bank 3 on M2 and down the
+channel on M3, and the leaf buffer behind it read 152.7 ps of wire
+delay::
+
+   8   77.33   11.54   21.27  260.45 ^ clkbuf_5_14__f_core_clk/Y (BUFx12_ASAP7_75t_L)
+   3    7.94   20.66  152.70  413.15 ^ clkbuf_leaf_90_core_clk/Y (BUFx12_ASAP7_75t_L)
+
+Clock nets as a whole had 6,750 um of M2 and 10,078 um of M3 in their
+guides, against 15,978 um of M4, although the clock layers are set to
+M4 to M7. Raising the clock layers to M5 made the global route run for
+over half an hour, and it was stopped. A trial on the same 6_3_fix with
+a BUFx4 inserted beside each SRAM clock pin, legalized before global
+routing, gave hold -58.9 ps at FF (TNS -562.4 ps). route.tcl does this
+now (commit 2f1e9ff).
+
+3 Timing by stage
+=================
+
+The table gives the stages' SLACK lines (ps). Up to global routing the
+worst setup endpoint is a reset-to-port path.
+
+.. list-table:: Slack by stage
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, SS
+     - Setup TNS, SS
+     - Hold WNS, SS / FF
+   * - placement, ideal clocks
+     - -202.5
+     - -5,044.5
+     - +10.9 / -11.5
+   * - after the tree and its repair
+     - -111.6
+     - -242.2
+     - +10.2 / +3.9
+   * - 6_3_fix
+     - -109.2
+     - -232.1
+     - +12.1 / +9.9
+   * - after global route
+     - -89.6
+     - -12,299.7
+     - -61.4 / -59.2
+   * - after repair at global route
+     - -89.4 (chan_ready); register paths -16.5
+     - -470.7
+     - +17.9 / +9.8
+
+Detailed routing (7_route, 12 threads) left 28,323 markers after its
+first pass (route-5: 28,312) and none after the last, in about 1 h 15
+min. The flow's timing with extracted wires::
+
+   SLACK after detailed route         slow setup WNS    -77.8  TNS     -228.9  hold WNS    -21.8  TNS      -34.6
+   SLACK after detailed route         fast setup WNS    -21.3  TNS      -35.3  hold WNS    -13.6  TNS     -260.3
+
+4 Swaps on the first route
+==========================
+
+To learn early what the routed ECO must mend, the flavour swaps were
+also run on 8_final (eco_vt.tcl with VT_FROM=8_final, in a copy of the
+build folder), followed by the hand-off views, the own checks and a
+whole sign-off run. The session's last SLACK line after the swaps read
+-1,193.5 ps at SS, the misreading first seen on eco-3. A fresh session
+on the written 10_final and its SPEF read -77.8 ps (core_rst_n to
+chan_ready), +3.1 ps on register paths, and hold -12.7 ps at SS and
+-2.9 ps at FF on scan inputs.
+
+Sign-off on that database failed two checks. electrical found 17 pins
+over the 320 ps slew limit at SS (worst 384 ps at a scan input of factor
+bank 1's write data), and slack found hold misses at FF (5 endpoints,
+worst -2.9 ps) besides the reset-to-port misses. Every other check that
+had ended by then passed, crossings among them. The routed ECO repairs
+both before its second route.

@@ -405,6 +405,28 @@ for {set round 1} {$round <= 3} {incr round} {
 
 set vt_slew_limit 320.0
 set slew_swaps 0
+
+# Where the driver is SLVT already, its SLVT and LVT loads take the next
+# slower flavour, whose inputs load the wire less, if their own paths
+# keep the setup guard. Route-8 read 321.9 ps at FF on 29 OA211 inputs
+# behind an SLVT BUFx6f; as RVT they read 308.4 ps.
+proc slew_loads {sta_driver} {
+  global slower vt_setup_guard
+  set loads {}
+  foreach pin [get_pins -of [get_nets -of [get_pins -of $sta_driver -filter "direction==output"]] -filter "direction==input"] {
+    set sta_load [get_cells -of $pin]
+    set load [sta::sta_to_db_inst $sta_load]
+    set parts [flavour_of [[$load getMaster] getName]]
+    if {$parts eq {} || [lindex $parts 1] eq "R"} {
+      continue
+    }
+    if {[output_slack $sta_load max] < $vt_setup_guard} {
+      continue
+    }
+    lappend loads $load
+  }
+  return $loads
+}
 for {set round 1} {$round <= 3} {incr round} {
   set drivers {}
   foreach pin [get_pins -hierarchical * -filter "direction==input"] {
@@ -423,7 +445,12 @@ for {set round 1} {$round <= 3} {incr round} {
     set inst [sta::sta_to_db_inst $sta_inst]
     set parts [flavour_of [[$inst getMaster] getName]]
     if {$parts eq {} || ![dict exists $faster [lindex $parts 1]]} {
-      puts [format "VT slew %.1f ps behind %s: no faster flavour" $slew $name]
+      set loads [slew_loads $sta_inst]
+      puts [format "VT slew %.1f ps behind %s: no faster flavour, %d loads one flavour slower" \
+        $slew $name [llength $loads]]
+      foreach load $loads {
+        dict set chosen [$load getName] [list $load [dict get $slower [lindex [flavour_of [[$load getMaster] getName]] 1]]]
+      }
       continue
     }
     if {[output_slack $sta_inst min] < 2 * $vt_hold_margin} {

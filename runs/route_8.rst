@@ -82,9 +82,9 @@ worst setup endpoint is a reset-to-port path.
      - -470.7
      - +17.9 / +9.8
 
-Detailed routing (7_route, 12 threads) left 28,323 markers after its
-first pass (route-5: 28,312) and none after the last, in about 1 h 15
-min. The flow's timing with extracted wires::
+Detailed routing (7_route, 12 threads) left 28,323, 3,124, 2,188, 64,
+2, 2 and 0 markers after its passes (route-5: 28,312 to 0), in 1 h 18
+min with a peak of 31.0 GB. The flow's timing with extracted wires::
 
    SLACK after detailed route         slow setup WNS    -77.8  TNS     -228.9  hold WNS    -21.8  TNS      -34.6
    SLACK after detailed route         fast setup WNS    -21.3  TNS      -35.3  hold WNS    -13.6  TNS     -260.3
@@ -104,6 +104,30 @@ chan_ready), +3.1 ps on register paths, and hold -12.7 ps at SS and
 Sign-off on that database failed two checks. electrical found 17 pins
 over the 320 ps slew limit at SS (worst 384 ps at a scan input of factor
 bank 1's write data), and slack found hold misses at FF (5 endpoints,
-worst -2.9 ps) besides the reset-to-port misses. Every other check that
-had ended by then passed, crossings among them. The routed ECO repairs
-both before its second route.
+worst -2.9 ps) besides the reset-to-port misses. clocks found 30 register clock pins over
+the 60 ps limit at TT (worst 90.8 ps at factor bank 1's wdata[41]). The
+other 26 checks that judge passed, crossings among them, and record
+failed on the figures that changed. The database was not used further.
+
+5 Routed ECO
+============
+
+``make THREADS=9 eco`` repaired 8_final with its extracted wires: 998
+hold buffers, 39 buffers for slew, and 16 clock leaf drivers resized,
+moved or split (8 leaves split, all but two of them write-data leaves
+of factor banks 0 and 1, which read 57 to 93 ps at SS). 2,882 nets
+changed. The second detailed route left 28,999, 3,073, 2,192, 54, 1, 1
+and 0 markers in 1 h 40 min at 9 threads (peak 29.6 GB). The flow's
+timing after extraction::
+
+   SLACK after the ECO                slow setup WNS    -80.1  TNS     -286.7  hold WNS      9.6  TNS        0.0
+   SLACK after the ECO                fast setup WNS    -23.4  TNS      -39.9  hold WNS     -2.1  TNS       -2.2
+
+6 Flavour swaps
+===============
+
+``make THREADS=9 final`` swapped 50 cells in four setup rounds (worst
+register path -24.1 to +3.9 ps at SS), none for clock skew, 4 for hold
+and 1 for slew. As on eco-3 and the trial above, the session's last
+SLACK line misread setup (-1,273.5 ps at SS); sign-off reads the written
+database afresh.

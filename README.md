@@ -9,31 +9,29 @@ interpolates the factor between the two enclosing anchors and solves for
 the precoded layer symbols. The block holds eight SRAM macros (four
 256x64 channel banks, four 256x128 factor banks).
 
-![Routed design, run eco-6](doc/img/routed.png)
+![Routed design, run route-8](doc/img/routed.png)
 
-The picture is the routed and filled database of run eco-6 (10_final
+The picture is the routed and filled database of run route-8 (10_final
 of its build folder), written by `scripts/layout_picture.tcl` at 700
 pixels. The four factor banks stand in the north-west arm of the L, the
 four channel banks on the south edge of its east half; the north-east
 quarter is the notch.
 
-**Status: not signed off.** The RTL of commit 89e4d2f (a mid-slot first
-beat with its enable at 0 is dropped, STATUS after a core reset early in
-a status transfer, the reset pins gating the ports) has no routed
-layout. Its run, route-7, lays it out in the box frozen at RTL freeze
-(327.024 x 204.660 um, now the flow's default, checked by
-check_floorplan.tcl) with the reset-to-port bounds of 100 ps. It stopped
-in the hold repair at global routing, after 3 h 15 min, without writing
-7_1_groute (runs/route_7.rst). chan_ready and sym_out_valid miss the
-100 ps bound on its placement (281.5 and 295.1 ps at SS; 161.5 ps for
-sym_out_valid after setup repair at global routing). signoff/pending
-lists that miss and the bus-length miss of the last routed layout. That
-layout, run eco-6, is the RTL of commit a47a775 at the box that the flow
-then derived from the netlist, 326.160 x 204.120 um; its whole `signoff
-run` ended `SIGNOFF PASS cholesky_precoder: 29 passed`, and a rebuild
-from an empty folder repeated it (runs/rebuild_6.rst). The table below
-gives eco-6's figures, which are not those of the current RTL or
-outline.
+**Status: not signed off.** Run route-8 lays out the current RTL
+(commit 0b8a182: status rounds whenever the status handshake is idle,
+on top of the mended enables at a mid-slot first beat and the reset
+pins gating the ports) in the box frozen at RTL freeze (327.024 x
+204.660 um), from an empty build folder, routed to zero markers
+(runs/route_8.rst). Its sign-off misses the reset-to-port bounds of
+100 ps (core_rst_n to chan_ready 180.1 ps, to sym_out_valid 161.0 ps,
+to sym_in_ready 123.9 ps at SS), which signoff/pending lists with the
+bus-length miss. A first sign-off run on route-8's 10_final also failed
+electrical on 9 inputs at FF (321.9 ps against 320 ps); the flavour
+swaps now mend that net (commit 2ab2724), and the sign-off run
+of the mended 10_final had not ended when this was written. The table
+below gives eco-6's figures (the RTL of commit a47a775 at the
+box then derived, 326.160 x 204.120 um), which are not those of the
+current RTL or outline.
 
 ## Targets and results
 

@@ -77,8 +77,9 @@ are named by their plusargs (test=NAME).
      - Ready outputs, sym_out_valid and reg_ack are gated by the reset
        pin, bounded at 100 ps from it, and the reset is ORed into every
        gate enable
-     - test=core_reset, test=cfg_reset, four-state simulation; the 100 ps
-       bound is not yet met on a layout (runs/route_7.rst)
+     - test=core_reset, test=cfg_reset, four-state simulation; route-8
+       meets the 100 ps bound for reg_ack and misses it for the three
+       core ports (up to 180.1 ps, runs/route_8.rst)
    * - R7
      - A flop beside a macro input meets the macro's 50 ps hold (55 ps
        derated) with about 20 ps to spare at FF on each of 848 inputs

@@ -153,8 +153,10 @@ core_rst_n low drops chan_ready, sym_in_ready and sym_out_valid, and the
 constraints bound each at 100 ps from the pin at the slow corner. A
 transfer at an edge less than 100 ps after core_rst_n falls may or may
 not be taken, and is lost either way. One at a later edge is not taken.
-No layout has met the bound yet. On the latest one, after repair at
-global routing, sym_out_valid took 161.5 ps, and no figure is signed off. By the second rising edge of
+The layout does not meet the bound for three of them. Signed off at
+SS, chan_ready falls 180.1 ps after the pin, sym_out_valid 161.0 ps and
+sym_in_ready 123.9 ps (run route-8), so a transfer at an edge up to that
+long after core_rst_n falls may or may not be taken. By the second rising edge of
 core_clk in reset every core register is cleared: all factor sets, partial slots, tone-symbols in flight and the
 core's copy of the configuration are lost, and both factor pairs are free.
 The register port is not affected and keeps its values. After core_rst_n
@@ -171,7 +173,8 @@ section 5.2) pairs the streams again.
 
 cfg_rst_n low drops reg_ack, and the constraints bound it at 100 ps from
 the pin at the slow corner, so that reg_ack is low at every cfg_clk edge
-later than that. No layout has signed off the bound yet. The reset returns every
+later than that. The layout meets it, with reg_ack low 70.6 ps after
+the pin at SS (run route-8). The reset returns every
 register to its reset value by the second rising edge of cfg_clk in
 reset. A request in
 progress is lost. The crossing register keeps its value through the reset,

@@ -372,9 +372,10 @@ Each clock has its own active-low reset. A reset asserts at once and
 releases through a two-stage synchronizer in its own domain. All other
 registers take the synchronized reset synchronously, so every register
 except the synchronizers can be a scan flop. The ready outputs,
-sym_out_valid and reg_ack are gated by the reset pin itself, bounded at
-100 ps from it (interface 4.1 and 4.2), so no port accepts or offers a
-transfer while its domain is in reset. The reset is ORed into every clock
+sym_out_valid and reg_ack are gated by the reset pin itself, so no port
+accepts or offers a transfer while its domain is in reset, from a short
+delay after the pin falls. The constraints bound that delay at 100 ps,
+and interface 4.1 and 4.2 give the signed-off figures. The reset is ORed into every clock
 gate enable, so gated registers see the edges that reset them. What each
 reset does, and its minimum length, are given in the interface
 description.

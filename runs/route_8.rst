@@ -131,3 +131,47 @@ register path -24.1 to +3.9 ps at SS), none for clock skew, 4 for hold
 and 1 for slew. As on eco-3 and the trial above, the session's last
 SLACK line misread setup (-1,273.5 ps at SS); sign-off reads the written
 database afresh.
+
+7 Sign-off
+==========
+
+``make THREADS=12 SIGNOFF_FLAGS="-j 12 --record" signoff`` on 10_final
+wrote the hand-off views (check_views passes) and ran the own checks:
+check_floorplan passed every item, check_slvt read 6,296 SLVT cells of
+115,786 (5.44%), the scan flush shifted 779 bits through the eight
+chains with none wrong, the four-state simulation passed, the feed
+points equalled the committed ones, and check_bus_length failed as
+listed (5 of 8 buses over, worst 4.419 at factor bank 3's rd_out[111]).
+The sign-off run ended::
+
+   SIGNOFF FAIL cholesky_precoder (not signed off): 27 passed; failed: electrical; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+electrical found 9 inputs over the 320 ps slew limit at FF, all on one
+net of 29 OA211 and OA21 inputs behind an SLVT BUFx6f (worst 321.9 ps
+at _120209_/A2). The swap step had found no faster flavour for the
+driver. slack failed only output_setup, on the reset-to-port paths, in
+both modes and at every corner (pending). Register paths passed with
++3.9 ps of setup at SS and +4.2 ps of hold at FF; clock-pin slew was at
+most 45.0 ps at TT and port skew 38.5 ps, IR drop 1.29% (9.05 mV).
+
+.. list-table:: Reset to port, route-8 10_final, sign-off (ps from the pin)
+   :header-rows: 1
+
+   * - Path
+     - SS
+     - FF
+   * - core_rst_n to chan_ready
+     - 180.1
+     - 126.3
+   * - core_rst_n to sym_out_valid
+     - 161.0
+     - 119.3
+   * - core_rst_n to sym_in_ready
+     - 123.9
+     - 73.3
+   * - cfg_rst_n to reg_ack
+     - 70.6
+     - 40.4
+
+The swap step now gives such a net's loads the next slower flavour
+where their paths keep the 60 ps setup guard (commit 2ab2724).

@@ -108,21 +108,27 @@ Closed:
 
 Open:
 
-- Route-7, the current RTL in the frozen box, is not routed: the hold
-  repair at global routing ran 3 h 15 min and was stopped, after a first
-  try had stopped on GRT-0229 in the setup repair (runs/route_7.rst).
-  Detailed routing, the ECO stages and sign-off remain to run, with
-  `make signoff` from an empty build folder.
 - The reset-to-port paths are bounded at 100 ps (interface 4.1 and
-  4.2). chan_ready and sym_out_valid, whose pins lie about 170 and 265
-  um from core_rst_n, missed it on route-7's placement and global
-  route, and no routed figure exists. flow/eco_vt.tcl judges its swaps
-  without these paths, which would otherwise hide every register path.
+  4.2). On route-8, core_rst_n to chan_ready takes 180.1 ps at SS, to
+  sym_out_valid 161.0 ps and to sym_in_ready 123.9 ps; cfg_rst_n to
+  reg_ack meets it (70.6 ps). The pins of chan_ready and sym_out_valid
+  lie about 170 and 265 um from core_rst_n, and the AND gate that drives
+  each port load takes 64 ps of it on its own. signoff/pending lists the
+  miss under output_setup, which also covers the register-to-port
+  paths; those pass. flow/eco_vt.tcl judges its swaps without these
+  paths, which would otherwise hide every register path.
+- Global routing puts clock nets on M2 and M3 although the clock layers
+  are M4 to M7: on route-7's 6_3_fix the clock nets' guides held
+  6,750 um of M2 and 10,078 um of M3 against 15,978 um of M4. The cause
+  was not found. The SRAM clock buffers of route.tcl remove the worst
+  case (runs/route_8.rst), and the routed ECO splits the write-data
+  clock leaves that are still slow.
 - The read buses of five of the eight banks exceed 1.3 times their
-  Manhattan distance on eco-6 (worst 3.724, factor bank 3's rd_out[25];
-  the project's own check, not a sign-off item): 61 bits in all, 56 of
-  them of the four factor banks. For 41 of the 61 the farthest load
-  stands 0 to 10 um east of factor bank 3's back edge (x = 130 um),
+  Manhattan distance on route-8 (worst 4.419, factor bank 3's
+  rd_out[111]; the project's own check, not a sign-off item). On
+  eco-6 the worst was 3.724, with 61 bits over, 56 of them of the four
+  factor banks; for 41 of the 61 the farthest load stood 0 to 10 um
+  east of factor bank 3's back edge (x = 130 um),
   mostly AO21 cells of the read multiplexers, which the routes reach
   around the macro from pins on its west edge (factor banks 2 and 3
   alike). The soft blockages behind the banks leave that strip open. Route-6 blocked the factor row's last back: placement
@@ -139,13 +145,11 @@ Open:
   free M4 tracks; channel bank 2's are short bits whose ratio pin
   access sets. Eco-7's swaps and sign-off were not run: its build
   folder was lost with the build machine (runs/eco_7.rst).
-- Setup passes with 3.5 ps at SS. The worst path is launched 117 ps
-  after it is captured: the balanced tree clocks its free register
-  behind six balancing buffers (621.5 ps at SS) and the capturing one
-  behind the largest clock gate (504.3 ps). The second route of each
-  routed ECO took back most of the repair's estimate (eco-6: +3.0 ps
-  before, -25.1 ps after), and the flavour swaps made up the rest
-  (runs/eco_6.rst).
+- Register paths pass setup with 3.9 ps at SS on route-8. On eco-6
+  the worst path was launched 117 ps after it was captured, behind six
+  balancing buffers, and the second route of each routed ECO took back
+  most of the repair's estimate; the flavour swaps made up the rest
+  (runs/eco_6.rst, runs/route_8.rst).
 - The balanced tree adds 814 buffers and sets every register near the
   latest branch (about 590 ps at SS with placement wires); it balances
   with placement wires, and at global routing the largest branch came
@@ -162,7 +166,10 @@ Open:
   same slack in the session and from the written database, and the
   stage times the design after each round. The round that leaves setup
   more than 1 ps worse is undone, which guards against a misreading,
-  but the eco-3 fault itself was not explained.
+  but the eco-3 fault itself was not explained. On route-8 the swap
+  session's last reading was -1,273.5 ps at SS again, while a fresh
+  session on the written database read the register paths at +3.9 ps,
+  as sign-off did.
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.

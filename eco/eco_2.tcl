@@ -1,6 +1,10 @@
 # ------------------------------------------------------------------
 # eco_2.tcl : second ECO, clock drivers back in place (10_eco)
 # ------------------------------------------------------------------
+# Not part of the flow. At commit efdff83 it ran from flow/ on route-2's
+# 9_eco as run eco-2, which stopped in detailed routing with DRT-1231
+# and has no result (runs/eco_1.rst, section 5).
+#
 # The first ECO (eco.tcl of commit d411e20) moved seven clock drivers to
 # the centre of their loads' outlines. For the two that drive SRAM clock
 # pins that centre lies inside the macros, far from the pins on their

@@ -175,3 +175,72 @@ most 45.0 ps at TT and port skew 38.5 ps, IR drop 1.29% (9.05 mV).
 
 The swap step now gives such a net's loads the next slower flavour
 where their paths keep the 60 ps setup guard (commit 2ab2724).
+
+8 Rebuild on a new build machine
+================================
+
+The build machine of sections 1 to 7 was replaced on 2026-12-29 with
+every build folder. The committed flow of commit d17df5d (the flow files
+of commit 2ab2724) was run from an empty build folder with the same
+thread counts::
+
+   make THREADS=10 build/flow/6_3_fix.odb   # synthesis to 6_3_fix
+   make THREADS=12 finish                   # global routing to 8_final
+   make THREADS=9 final                     # routed ECO and swaps
+
+Synthesis gave the same 102,297 cells, the floorplan the same box and
+utilization, and every SLACK line from placement to the repair at global
+routing equalled section 3's. The stages took 4 minutes for synthesis,
+1 for floorplan, grid and scan swap, 19 for placement, 12 for the clock
+trees and 6 for 6_3_fix.
+
+9 How fast the reset-to-port paths can be
+=========================================
+
+runs/probes/reset_chain.tcl (not part of the flow) opens 6_3_fix of the
+rebuild in section 8, feeds the reset input of the AND gate in front of
+chan_ready and of sym_out_valid from the core_rst_n pin through a chain
+of BUFx12f repeaters of its own, laid straight along an L and
+legalized, and times it at SS with placement wires given the resistance
+and capacitance of M5 or M7. The gates and the port buffers stay where
+the flow put them. Arrival at the port, against the bound of 100 ps:
+
+.. list-table:: Reset-to-port probe on 6_3_fix, SS, placement wires (ps)
+   :header-rows: 1
+
+   * - Repeaters every
+     - Wires
+     - chan_ready (164 um)
+     - sym_out_valid (243 um)
+   * - 60 um
+     - M5
+     - 142.0
+     - 197.9
+   * - 90 um
+     - M5
+     - 133.1
+     - 178.0
+   * - 60 um
+     - M7
+     - 131.9
+     - 181.7
+   * - 120 um
+     - M7
+     - 119.2
+     - 155.8
+   * - 160 um
+     - M7
+     - 119.2
+     - 147.4
+
+At the best setting the pin's own load takes 11.5 ps, each repeater 23
+to 44 ps, the AND2x4 32 to 44 ps and the port buffer 20 to 23 ps. Fewer
+stages were faster than shorter wires, so the gates, not the wires, set
+the floor. Even on M7 neither path comes within the bound with
+core_rst_n in the middle of the west edge; meeting it needs the reset
+pin nearer the ports that it gates, or a bound that follows the
+distance, which are interface changes. The flow's own buffering of the
+same nets in the same database reads 203.9 ps to chan_ready and 209.2
+ps to sym_out_valid with the flow's placement wire estimates (one BUFx12f drives
+both far gates through 96.3 ps of wire); routed, they read 180.1 and
+161.0 ps at sign-off (section 7).

@@ -180,7 +180,7 @@ where their paths keep the 60 ps setup guard (commit 2ab2724).
 ================================
 
 The build machine of sections 1 to 7 was replaced on 2026-12-29 with
-every build folder. The committed flow of commit d17df5d (the flow files
+every build folder. The committed flow of commit ef11921 (the flow files
 of commit 2ab2724) was run from an empty build folder with the same
 thread counts::
 

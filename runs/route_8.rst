@@ -128,7 +128,8 @@ timing after extraction::
 
 ``make THREADS=9 final`` swapped 50 cells in four setup rounds (worst
 register path -24.1 to +3.9 ps at SS), none for clock skew, 4 for hold
-and 1 for slew. As on eco-3 and the trial above, the session's last
+and 1 for slew (with the flow of commit 2f1e9ff; section 8 gives the
+swaps of the flow of 2ab2724). As on eco-3 and the trial above, the session's last
 SLACK line misread setup (-1,273.5 ps at SS); sign-off reads the written
 database afresh.
 
@@ -193,6 +194,43 @@ utilization, and every SLACK line from placement to the repair at global
 routing equalled section 3's. The stages took 4 minutes for synthesis,
 1 for floorplan, grid and scan swap, 19 for placement, 12 for the clock
 trees and 6 for 6_3_fix.
+
+From there on, too, every figure repeated the first build's: global
+routing and its repair (14 minutes), the detailed-routing passes
+(28,323, 3,124, 2,188, 64, 2, 2, 0 markers; 1 h 20 min with extraction)
+and the SLACK lines of 8_final; the routed ECO's changes, its passes
+(28,999, 3,073, 2,192, 54, 1, 1, 0 markers; 1 h 40 min at 9 threads)
+and its SLACK lines (section 5). The swaps were those of the first
+build's 10_final as swapped again with the flow of commit 2ab2724: 50
+for setup, 4 for hold and 22 for slew, 21 of them the loads of the net
+behind place4907 (311.3 ps, no faster flavour for the driver) made one
+flavour slower::
+
+   VT slew 311.3 ps behind place4907/Y: no faster flavour, 21 loads one flavour slower
+   VT swaps: 50 for setup, 0 for clock skew, 4 for hold, 22 for slew, 0 for clock-pin slew, 0 for port skew
+
+8_final was written 2 h 18 min after the start, 10_final 1 h 53 min
+after that. scripts/layout_picture.tcl on the new 10_final gave the
+committed doc/img/routed.png byte for byte.
+
+``make THREADS=12 SIGNOFF_FLAGS="-j 14 --record" signoff`` then wrote
+the views (check_views passes), ran the own checks (check_floorplan
+passes every item; SLVT 6,275 of 115,786 cells, 5.42%; scan flush 0 of
+779 bits wrong; four-state passes; feed points equal; check_bus_length
+fails as listed, worst 4.419 at factor bank 3's rd_out[111]) and the
+whole sign-off run, in 40 minutes. It ended::
+
+   SIGNOFF OPEN cholesky_precoder (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, levels, faults, record
+
+electrical passes now: the worst slew is 317.0 ps at FF and 308.5 ps at
+SS, both at _120209_/A2, on the net of section 7. slack fails only
+output_setup, on the reset-to-port paths, in both modes and at every
+corner, as listed in signoff/pending; its figures are section 7's table
+to the tenth of a picosecond. Register paths pass setup with +3.9 ps at
+SS (+136.3 at TT, +192.6 at FF) and hold with +21.6, +10.6 and +4.2 ps;
+port skew is 38.5 ps, clock-pin slew 45.0 ps at TT, IR drop 1.18% on
+VDD and 1.29% on VSS (9.05 mV), power 82.65 mW in the workload, and
+drc leaves 65,489 markers in 18 rules that stock blocks break too.
 
 9 How fast the reset-to-port paths can be
 =========================================

@@ -292,7 +292,7 @@ that decided something have a record of their own below the table.
      - n/a
      - n/a
    * - route-8
-     - 0b8a182, flow of 2f1e9ff (SRAM clock buffers at global routing) and 2ab2724 (swaps), box of RTL freeze, from an empty build folder
+     - 0b8a182, flow of 2f1e9ff (SRAM clock buffers at global routing) and 2ab2724 (swaps), box of RTL freeze, from an empty build folder; built again on a new machine with the same figures (section 8 of its record)
      - 10_final; own checks and the whole sign-off run (runs/route_8.rst)
      - 115,786 (SLVT count's total)
      - 16,007 (sign-off)
@@ -300,7 +300,7 @@ that decided something have a record of their own below the table.
      - -0.165 (reset-to-port paths)
      - +4.2 (sign-off, func, FF)
      - none
-     - 0 markers (1 h 18 min at 12 threads; the ECO's route 1 h 40 min at 9)
+     - 0 markers (1 h 18 min at 12 threads, 1 h 20 min in the rebuild; the ECO's route 1 h 40 min at 9)
 
 From place-5 to rebuild-6 the outline was derived from the netlist at
 each clean build, and route-7 takes the box of RTL freeze (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first

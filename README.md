@@ -112,9 +112,10 @@ Open:
   pass. core_rst_n enters in the middle of the west edge, and chan_ready
   and sym_out_valid leave 164 and 243 um from it (to their AND gates),
   on the notch's west edge and the south edge. A probe that feeds those
-  gates through straight repeater chains of their own, timed with M7
-  wire values, read 119.2 and 147.4 ps at best: the gates alone set a
-  floor above the bound, so meeting it needs the reset pin nearer the
+  gates through straight repeater chains of their own, timed with
+  placement wires at M7's values, read 119.2 and 147.4 ps at best. Fewer
+  stages were faster than shorter wires, so the gates set a floor above
+  the bound, and meeting it needs the reset pin nearer the
   ports that it gates, or a bound that follows the distance, both
   interface changes (runs/route_8.rst, section 9). flow/eco_vt.tcl
   judges its swaps without these paths.

@@ -43,7 +43,7 @@ FIX_INPUTS       := $(BUILD)/6_cts.odb flow/eco.tcl flow/clock_paths.tcl flow/ra
 GROUTE_INPUTS    := $(BUILD)/6_3_fix.odb flow/route.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ROUTE_INPUTS     := $(BUILD)/7_1_groute.odb flow/route_detail.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 FINISH_INPUTS    := $(BUILD)/7_route.odb flow/finish.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
-ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco_routed.tcl flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
+ECO_INPUTS       := $(BUILD)/8_final.odb flow/eco_routed.tcl flow/bus_loads.tcl flow/eco.tcl flow/clock_paths.tcl flow/rail_vias.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 ECO_ROUTE_INPUTS := $(BUILD)/9_1_eco.odb flow/eco_route.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 VT_INPUTS        := $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/clock_paths.tcl flow/views.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
@@ -264,7 +264,7 @@ own-checks: $(FINAL).odb
 	@status=0; \
 	CHECK_INPUT=$(FINAL).odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_final.log || status=1; \
 	ODB=$(FINAL).odb $(OPENROAD) scripts/check_slvt.tcl 2>&1 | tee $(LOGS)/check_slvt.log || status=1; \
-	ODB=$(FINAL).odb $(OPENROAD) scripts/check_bus_length.tcl 2>&1 | tee $(LOGS)/check_bus_length.log || status=1; \
+	ODB=$(FINAL).odb BUS_BITS=1 $(OPENROAD) scripts/check_bus_length.tcl 2>&1 | tee $(LOGS)/check_bus_length.log || status=1; \
 	scripts/scan_flush.sh $(FINAL).v $(BUILD)/scan_chains.txt 2>&1 | tee $(LOGS)/scan_flush.log || status=1; \
 	scripts/four_state_sim.sh 2>&1 | tee $(LOGS)/four_state.log || status=1; \
 	$(MAKE) --no-print-directory feed-points 2>&1 | tee $(LOGS)/feed_points.log || status=1; \

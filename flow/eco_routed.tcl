@@ -3,7 +3,9 @@
 # ------------------------------------------------------------------
 # Runs eco.tcl with ECO_AT=routed, then, in the same session, splits the
 # clock leaves whose register clock pins are still over the clock-pin
-# slew limit, and writes 9_1_eco.odb and 9_1_eco.nets again.
+# slew limit, moves the bank read buses' repeaters and loads out from
+# behind the banks (bus_loads.tcl), and writes 9_1_eco.odb and
+# 9_1_eco.nets again.
 #
 # eco.tcl upsizes such a leaf's driver in place and moves it only when
 # its loads lie more than 50 um from it. On eco-5 (runs/eco_5.rst) that
@@ -165,6 +167,23 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# Bank read-bus repeaters and loads behind a bank (bus_loads.tcl). The
+# placer and every repair before this point may put them there, and no
+# later stage moves a cell, so they are taken out here, after the last
+# repair. They are legalized on their own: the hard blockages over the
+# backs that keep them out would also bar the leaf drivers above from
+# the centres of their registers, some of which lie there (DPL-0036 on
+# four of them when both were legalized together, runs/eco_7.rst).
+source $project/flow/bus_loads.tcl
+source $build/outline.tcl
+set bus_rows [list [list fakeram_256x128 0 [expr {$outline_width / 2.0}]] \
+                   [list fakeram_256x64 [expr {$outline_width / 2.0}] $outline_width]]
+set bus_moved [bus_loads_move $block $bus_rows]
+bus_loads_legalize $block $bus_moved
+dict for {name inst} $bus_moved {
+  dict set leaf_touched $name $inst
 }
 
 check_placement -verbose

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------
 # check_bus_length.tcl : routed bank read buses against Manhattan distance
 # ------------------------------------------------------------------
-# Usage: [ODB=routed.odb] [BUS_LIMIT=1.3] [BANKS=8] openroad -exit check_bus_length.tcl
+# Usage: [ODB=routed.odb] [BUS_LIMIT=1.3] [BANKS=8] [BUS_BITS=1]
+#        openroad -exit check_bus_length.tcl
 #
 # Every read-data bit is judged on its own. Its farthest final load is
 # the load pin, behind any repeaters, at the largest Manhattan distance
@@ -12,6 +13,9 @@
 # total routed length of each bus (all branches) are reported for
 # information only. Bits without a load are counted as unused and
 # skipped. A load that the routed wires do not reach fails the check.
+# With BUS_BITS=1 every loaded bit is also listed (lines starting BIT):
+# its ratio, routed path and Manhattan distance in um, and the farthest
+# load with its position; the verdict is the same.
 
 proc fail {message} {
   puts "FAIL bus_length: $message"
@@ -22,6 +26,7 @@ set root   [file normalize [file join [file dirname [info script]] ..]]
 set odb    [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$root/build/flow/8_final.odb"}]
 set limit  [expr {[info exists ::env(BUS_LIMIT)] ? $::env(BUS_LIMIT) : 1.3}]
 set banks  [expr {[info exists ::env(BANKS)] ? $::env(BANKS) : 8}]
+set bits_out [expr {[info exists ::env(BUS_BITS)] && $::env(BUS_BITS) eq "1"}]
 set macros {fakeram_256x64 fakeram_256x128}
 
 if {![string is double -strict $limit] || $limit <= 0} {
@@ -215,6 +220,7 @@ set failed {}
 set worst_overall 0.0
 set worst_place ""
 set rows {}
+set bit_rows {}
 
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -249,6 +255,8 @@ foreach inst [$block getInsts] {
     set tree_length 0
     set farthest -1
     set farthest_path 0
+    set farthest_load ""
+    set farthest_at {}
     set queue [list [list $net 0 [list $x0 $y0]]]
     while {[llength $queue] > 0} {
       set queue [lassign $queue item]
@@ -289,6 +297,8 @@ foreach inst [$block getInsts] {
         if {$distance > $farthest} {
           set farthest $distance
           set farthest_path $path
+          set farthest_load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          set farthest_at [list $x $y]
         }
       }
       foreach bterm [$net getBTerms] {
@@ -300,6 +310,8 @@ foreach inst [$block getInsts] {
         if {$distance > $farthest} {
           set farthest $distance
           set farthest_path $path
+          set farthest_load "port [$bterm getName]"
+          set farthest_at [list $x $y]
         }
       }
     }
@@ -310,6 +322,13 @@ foreach inst [$block getInsts] {
     }
     set ratio [expr {$farthest_path / double(max($farthest, 1))}]
     lappend ratios $ratio
+    if {$bits_out} {
+      lassign $farthest_at lx ly
+      lappend bit_rows [format "BIT %s rd_out\[%d\] ratio %.3f path %.1f um distance %.1f um pin %.3f %.3f load %s at %.3f %.3f" \
+        $bank $bit $ratio [expr {$farthest_path / double($dbu)}] [expr {$farthest / double($dbu)}] \
+        [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        $farthest_load [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}]]
+    }
     incr bus_length $tree_length
     if {$ratio > $worst} {
       set worst $ratio
@@ -340,6 +359,10 @@ if {$found != $banks} {
 # ------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------
+
+foreach line $bit_rows {
+  puts $line
+}
 
 puts [format "%-32s %-16s %5s %6s %10s %7s %6s %7s" \
   bank macro bits unused routed_um worst bit mean]

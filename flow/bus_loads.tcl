@@ -1,11 +1,12 @@
 # ------------------------------------------------------------------
 # bus_loads.tcl : bank read-bus loads out from behind the banks
 # ------------------------------------------------------------------
-# Not part of the flow. At commit 11ac738, flow/eco_routed.tcl sourced
-# it from flow/ in stage 9_1_eco with `make eco BUS_LOADS=1` (run
-# eco-7), inside its incremental global route. Defines bus_loads_move, which moves the cells and
-# returns a dict (name -> instance) of them, and bus_loads_legalize,
-# which legalizes them alone and fails if one is left behind a bank.
+# Sourced by eco_routed.tcl (stage 9_1_eco) inside its incremental
+# global route, after the routed ECO's repair and clock-leaf splits, the
+# last step of the flow that places cells. Defines bus_loads_move, which
+# moves the cells and returns a dict (name -> instance) of them, and
+# bus_loads_legalize, which legalizes them alone and fails if one is
+# left behind a bank.
 #
 # A bank's back is the strip beside the edge opposite its pins, over the
 # bank's height, out to the next macro, the die edge or the notch. A

@@ -32,7 +32,9 @@ bounds of 100 ps (core_rst_n to chan_ready 180.1 ps, to sym_out_valid
 161.0 ps, to sym_in_ready 123.9 ps at SS). signoff/pending lists that
 miss, and the bank read-bus length that the project's own check fails.
 The figures below come from that run, with the files of commit
-ef11921; the commits after it change no flow or RTL file.
+ef11921. Later commits put the bus-load move back into the routed ECO
+(flow/bus_loads.tcl), which route-8 ran without; run route-9 lays the
+block out with it.
 
 ## Targets and results
 
@@ -125,10 +127,11 @@ Open:
   at read-multiplexer gates just behind factor bank 3's back edge,
   which the routes reach around the macro from its pin channel.
   Blocking that strip at placement cost 40 ps and a hold miss
-  (runs/route_6.rst). eco/bus_loads.tcl moves the loads out of the
-  banks' backs in the routed ECO; it ran at commit 11ac738 (`make eco
-  BUS_LOADS=1`, run eco-7: worst 1.936) and is not part of the flow
-  now (runs/eco_7.rst).
+  (runs/route_6.rst). flow/bus_loads.tcl, which moves the loads out of
+  the banks' backs in the routed ECO (run eco-7: worst 1.936 at its
+  9_eco, runs/eco_7.rst), is part of the flow again; route-8 was laid
+  out without it, and its layout with it is run route-9
+  (runs/route_9.rst).
 - Register paths pass setup with 3.9 ps at SS and hold with 4.2 ps at
   FF: the routed ECO's second route takes back much of its repair's
   estimate, and the flavour swaps make up the rest (runs/route_8.rst,

@@ -301,6 +301,16 @@ that decided something have a record of their own below the table.
      - +4.2 (sign-off, func, FF)
      - none
      - 0 markers (1 h 18 min at 12 threads, 1 h 20 min in the rebuild; the ECO's route 1 h 40 min at 9)
+   * - route-9
+     - 0b8a182, route-8's flow with the bus-load move in the routed ECO (flow/bus_loads.tcl), box of RTL freeze, from an empty build folder
+     - 8_final (route-8's, figure for figure) and the routed ECO's repair; not finished within its session (runs/route_9.rst)
+     - not read
+     - not read
+     - -77.8 (flow, SS, 8_final, core_rst_n to chan_ready)
+     - -0.229
+     - -13.6 (flow, FF, 8_final, before the routed ECO)
+     - none
+     - 0 markers (2 h 49 min at 14 threads with extraction)
 
 From place-5 to rebuild-6 the outline was derived from the netlist at
 each clean build, and route-7 takes the box of RTL freeze (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -344,6 +354,7 @@ Records:
 - :doc:`rebuild_6`
 - :doc:`route_7`
 - :doc:`route_8`
+- :doc:`route_9`
 - :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

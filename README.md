@@ -31,10 +31,16 @@ Every check passes but slack, which misses only the reset-to-port
 bounds of 100 ps (core_rst_n to chan_ready 180.1 ps, to sym_out_valid
 161.0 ps, to sym_in_ready 123.9 ps at SS). signoff/pending lists that
 miss, and the bank read-bus length that the project's own check fails.
-The figures below come from that run, with the files of commit
-ef11921. Later commits put the bus-load move back into the routed ECO
-(flow/bus_loads.tcl), which route-8 ran without; run route-9 lays the
-block out with it.
+The figures below come from that run, made with the files of commit
+ef11921.
+
+The committed flow differs from route-8's in one step: the routed ECO
+moves the bank read buses' loads out of the banks' backs
+(flow/bus_loads.tcl). Its layout, run route-9, was started from an
+empty build folder on 2026-12-29 and had not reached its routed ECO's
+detailed route when this README was written (runs/route_9.rst), so the
+current flow has no routed layout yet, no sign-off run, and none of its
+figures stand in the table.
 
 ## Targets and results
 
@@ -97,9 +103,11 @@ Closed:
   10_final, in both modes and at every corner (the table above; the kit
   has no antenna rules, and frozen, levels, faults and record have
   nothing to judge).
-- The layout rebuilds from the committed files: route-8 was built from
-  an empty build folder twice, on two build machines, with the same
-  figures at every stage (runs/route_8.rst).
+- Route-8's layout rebuilds from the files of commit ef11921: it was
+  built from an empty build folder twice, on two build machines, with
+  the same figures at every stage (runs/route_8.rst), and its stages up
+  to 8_final a third time by the current flow, again with the same
+  figures (run route-9, runs/route_9.rst, section 1).
 - CI (`.ci/run`) passes with HOME unset: on a fresh clone of commit
   ef11921 on 2026-12-29, at low priority beside route-8's rebuild (1,770
   s, not a measure of CI time).
@@ -122,16 +130,19 @@ Open:
   interface changes (runs/route_8.rst, section 9). flow/eco_vt.tcl
   judges its swaps without these paths.
 - The read buses of five of the eight banks exceed 1.3 times their
-  Manhattan distance (worst 4.419, factor bank 3's rd_out[111]; the
-  project's own check, listed in signoff/pending). Most such bits end
-  at read-multiplexer gates just behind factor bank 3's back edge,
-  which the routes reach around the macro from its pin channel.
-  Blocking that strip at placement cost 40 ps and a hold miss
-  (runs/route_6.rst). flow/bus_loads.tcl, which moves the loads out of
-  the banks' backs in the routed ECO (run eco-7: worst 1.936 at its
-  9_eco, runs/eco_7.rst), is part of the flow again; route-8 was laid
-  out without it, and its layout with it is run route-9
-  (runs/route_9.rst).
+  Manhattan distance (worst 4.419, factor bank 3's rd_out[111], on
+  route-8's 10_final; the project's own check, listed in
+  signoff/pending). That is worse than the 3.724 of eco-6 that the miss
+  was listed with before. On route-8's 8_final, rebuilt, 56 of the 66
+  bits over 1.3 end at read-multiplexer gates behind factor bank 3, the
+  one factor-bank back without a soft blockage, and the routes reach
+  them round the bank's south end from its pin channel; the worst bits
+  are upper bits whose gates stand level with their pins, 30 to 36 um
+  up the bank (runs/route_9.rst, section 2). Blocking that strip at
+  placement cost 40 ps and a hold miss (runs/route_6.rst). The flow's
+  routed ECO now moves those cells out of the banks' backs
+  (flow/bus_loads.tcl; run eco-7 reached a worst of 1.936 with it at
+  its 9_eco, runs/eco_7.rst); its layout, route-9, is not finished.
 - Register paths pass setup with 3.9 ps at SS and hold with 4.2 ps at
   FF: the routed ECO's second route takes back much of its repair's
   estimate, and the flavour swaps make up the rest (runs/route_8.rst,
@@ -176,7 +187,7 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `make test` | Model self-test, vector regeneration check, `signoff run --only lock,design,bench,coverage,mutants`, the four-state simulation and the merged-register proof |
 | `make ci-flow` | Synthesis, floorplan, grid, scan-flop swap and placement, with their checks |
 | `make finish` | The flow through clock trees, the repairs found on routed layouts (6_3_fix: flow/eco.tcl with ECO_AT=cts), global routing and repair (7_1_groute), detailed routing (7_route), fill and GDS (build/flow/8_final.*) |
-| `make eco` | Repair on the routed database (9_1_eco: flow/eco_routed.tcl, which runs flow/eco.tcl with ECO_AT=routed and then splits clock leaves still over the clock-pin slew limit), then routing of the whole design again, fill and GDS (build/flow/9_eco.*) |
+| `make eco` | Repair on the routed database (9_1_eco: flow/eco_routed.tcl, which runs flow/eco.tcl with ECO_AT=routed and then splits clock leaves still over the clock-pin slew limit and moves the bank read buses' repeaters and loads out of the banks' backs with flow/bus_loads.tcl), then routing of the whole design again, fill and GDS (build/flow/9_eco.*) |
 | `make final` | Threshold-flavour swaps on the routed ECO's database (VT_FROM=9_eco, the default; VT_FROM=8_final swaps on the first route instead): setup in up to four timed rounds, a clock-skew step, then hold, slew, clock-pin slew and port skew, with no wire changed; DEF, netlist and GDS (build/flow/10_final.*) |
 | `make views` | The hand-off views of 10_final: Liberty at SS and at FF, each in an OpenROAD session of its own, and the abstract LEF clipped to the L (flow/handoff.tcl), in build/flow/handoff, then scripts/check_views.py |
 | `make signoff` | Everything above from a clean checkout, the hand-off views, the project's own checks on the final views, and the whole `signoff run`; SIGNOFF_FLAGS passes arguments to the run (such as `-j 12 --record`) |
@@ -205,7 +216,7 @@ folder; every result rebuilds from the committed files.
 |---|---|
 | `scripts/check_floorplan.tcl` | L outline and utilization, keep-outs, pin edges, macro orientation, routing layers, scan chains |
 | `scripts/check_slvt.tcl` | SLVT share of instances, at most 35% |
-| `scripts/check_bus_length.tcl` | Each bank read bus's routed length against 1.3 times its Manhattan distance |
+| `scripts/check_bus_length.tcl` | Each bank read bus's routed length against 1.3 times its Manhattan distance (BUS_LIMIT sets another ratio; BUS_BITS=1, which `make own-checks` sets, lists every bit with its farthest load) |
 | `scripts/scan_flush.sh` | A pattern shifted through all eight chains of the final netlist |
 | `scripts/four_state_sim.sh` | No control output unknown after reset, in Icarus |
 | `scripts/feed_points.tcl` | Generates the feed points that the IR analysis uses |

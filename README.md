@@ -37,7 +37,7 @@ ef11921.
 The committed flow differs from route-8's in one step: the routed ECO
 moves the bank read buses' loads out of the banks' backs
 (flow/bus_loads.tcl). Its layout, run route-9, was started from an
-empty build folder on 2026-12-29 and had not reached its routed ECO's
+empty build folder on 2026-12-29 and had not finished its routed ECO's
 detailed route when this README was written (runs/route_9.rst), so the
 current flow has no routed layout yet, no sign-off run, and none of its
 figures stand in the table.

@@ -34,6 +34,7 @@ module cholesky_precoder_tb;
   localparam integer STALL_LIMIT  = 100000;
   localparam integer DRAIN_CYCLES = 3000;
   localparam integer TAIL_HOLD    = 200;
+  localparam integer FACTOR_WAIT  = 6000;
 
   // ------------------------------------------------------------------
   // Design under test
@@ -1096,7 +1097,8 @@ module cholesky_precoder_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // Run stalls: idle gaps on both inputs, back-pressure on the output
+  // Run stalls: long and random gaps on both inputs, back-pressure on
+  // the output
   // ------------------------------------------------------------------
   task automatic test_stalls(input integer seed);
     integer last_position;
@@ -1117,7 +1119,24 @@ module cholesky_precoder_tb;
       gap_longest[SYM]    = 40;
       output_ready_chance = 128;
     end
+
+    // Symbols held back at first, and the channel paused after slot 2's
+    // second anchor. Both factor pairs then hold slots that no symbol has
+    // used, so the factor pipeline waits for a pair with slot 2's first
+    // anchor while the Gram array keeps the sums of the second with no
+    // row to load. The pause is longer than three anchors of the array
+    // (3 x 1152 cycles), so the array reaches that state inside it.
+    if (slot_count < 3 || slot_anchors[2] < 3) fail("bench plan: the stalls case needs a third slot of 3 anchors");
+    source_hold[SYM] = 1'b1;
     start_traffic();
+    while (source_position[CHAN] < 2 || (source_position[CHAN] == 2 && source_offset[CHAN] < 2 * 128))
+      @(posedge core_clk);
+    source_hold[CHAN] = 1'b1;
+    wait_cycles(FACTOR_WAIT);
+    source_hold[CHAN] = 1'b0;
+    source_hold[SYM]  = 1'b0;
+    note($sformatf("channel paused for %0d cycles after slot 2's second anchor, with no symbol slot started",
+                   FACTOR_WAIT));
 
     // Hold the output long enough for the lanes to fill
     wait_started(SYM, 1, 200000, "the second symbol slot");

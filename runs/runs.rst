@@ -355,6 +355,7 @@ Records:
 - :doc:`route_7`
 - :doc:`route_8`
 - :doc:`route_9`
+- :doc:`function_3`
 - :doc:`place_profile`
 - :doc:`own_checks`
 - :doc:`rtl_freeze`

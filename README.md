@@ -59,9 +59,9 @@ ran in the same command on the same database.
 | Slew | 320 ps (Liberty limit) | passes at every corner in both modes (worst 317.0 ps at FF, 308.5 ps at SS) | signoff electrical, route-8 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
 | STATUS lag | 9 core_clk + 12 cfg_clk periods (57 ns) | 43.87 ns worst over the status_resets sweeps | bench, test=status_resets |
-| Function | bit-exact to the model | 12 of 12 bench runs (16 items); gate simulation on the synthesized and final netlists passes | bench; gatesim, route-8 10_final |
-| Coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | coverage |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 in control; two survivors (gram_array.v:189 reset stuck at 1, solve_forward.v:133 pc bit 4 stuck at 1) | mutants |
+| Function | bit-exact to the model | 12 of 12 bench runs (16 items); gate simulation on route-8's synthesized and final netlists passed with the bench before test=stalls gained its opening pause (see Open) | bench, `make test` at ee1fbee; gatesim, route-8 10_final |
+| Coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | coverage, `make test` at ee1fbee |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 in control; two survivors (gram_array.v:189 reset stuck at 1, solve_forward.v:133 pc bit 4 stuck at 1); the inverted drain condition at gram_array.v:210, outside the draw, fails test=stalls (runs/function_3.rst) | mutants, `make test` at ee1fbee |
 | Equivalence | final netlist against synthesis and RTL | equiv and rtl pass | equiv, rtl, route-8 10_final |
 | Crossings | every crossing by a listed scheme | passes | crossings |
 | Clock tree | port registers within 50 ps of the mean; clock-pin slew 60 ps at TT | port skew 38.5 ps; clock-pin slew 45.0 ps at TT | signoff clocks, route-8 10_final |
@@ -84,8 +84,8 @@ Closed:
   table (doc/), with every finding tied to a test or a run.
 - Bit-exact reference model and vectors, regenerated and compared by
   `make test`. The current RTL passes the twelve bench runs, coverage
-  and the mutant bar in the sign-off run of the table above; gate
-  simulation passes on the synthesized and final netlists.
+  and the mutant bar in `make test` at commit ee1fbee
+  (runs/function_3.rst).
 - RTL freeze at commit a47a775 with the outline it gave
   (runs/rtl_freeze.rst); the box stays frozen through the RTL mends
   made since.
@@ -168,6 +168,10 @@ Open:
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
+- Gate simulation has not run the bench as it stands. test=stalls
+  gained its opening pause at commit ee1fbee, after route-8's sign-off
+  run, whose gate simulation passed on its synthesized and final
+  netlists with the earlier bench; no netlist was built since.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
 - CI takes about half an hour, over its 20-minute aim: 2,255 s on a

@@ -109,8 +109,7 @@ Closed:
   to 8_final a third time by the current flow, again with the same
   figures (run route-9, runs/route_9.rst, section 1).
 - CI (`.ci/run`) passes with HOME unset: on a fresh clone of commit
-  ef11921 on 2026-12-29, at low priority beside route-8's rebuild (1,770
-  s, not a measure of CI time).
+  7141173 on 2026-12-30, with nothing else running (2,197 s).
 
 Open:
 
@@ -174,8 +173,8 @@ Open:
   netlists with the earlier bench; no netlist was built since.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
-- CI takes about half an hour, over its 20-minute aim: 2,255 s on a
-  fresh clone of commit f709cb3, most of it the flow's timing-driven
+- CI takes about half an hour, over its 20-minute aim: 2,197 s on a
+  fresh clone of commit 7141173, most of it the flow's timing-driven
   global placement, whose resizer pass walks every pin in its first
   round (runs/place_profile.rst). A placement that CI alone runs would
   not test the flow's own, so neither was changed.
@@ -204,8 +203,8 @@ of its own; signoff's clocks check judges clock-pin slew.
 rebuild took 2 h 18 min to 8_final and 1 h 53 min more to 10_final on
 2026-12-29 (15 cores, 47 GB; detailed routing twice, 1 h 20 min and
 1 h 40 min), and the sign-off run with the views and own checks took
-40 minutes (runs/route_8.rst, section 8). CI itself took 2,255 s on
-commit f709cb3, most of it timing-driven global placement, which is over
+40 minutes (runs/route_8.rst, section 8). CI itself took 2,197 s on
+commit 7141173, most of it timing-driven global placement, which is over
 its 20-minute aim (see Open).
 
 Tools that the project needs, as installed on the build machine:

@@ -1,21 +1,26 @@
 # ------------------------------------------------------------------
 # bus_loads.tcl : bank read-bus loads out from behind the banks
 # ------------------------------------------------------------------
-# Sourced by eco_routed.tcl (stage 9_1_eco) inside its incremental
-# global route, after the routed ECO's repair and clock-leaf splits, the
-# last step of the flow that places cells. Defines bus_loads_move, which
-# moves the cells and returns a dict (name -> instance) of them, and
-# bus_loads_legalize, which legalizes them alone and fails if one is
-# left behind a bank.
+# Sourced by every stage that places or repairs cells: placement
+# (5_place, after legalization), the repair before routing (6_3_fix),
+# the repair at global routing (7_1_groute) and the routed ECO
+# (9_1_eco, after its repair and clock-leaf splits, the last step of the
+# flow that places cells). Each calls bus_loads_mend, which moves the
+# cells (bus_loads_move), legalizes them alone and fails if one is left
+# behind a bank (bus_loads_legalize), and returns a dict (name ->
+# instance) of the moved cells.
 #
 # A bank's back is the strip beside the edge opposite its pins, over the
 # bank's height, out to the next macro, the die edge or the notch. A
 # read-bus route into it must go round the bank from the pin channel.
-# On eco-6's 10_final (runs/eco_6.rst) 41 of the 61 read-data bits over
-# 1.3 times their Manhattan distance ended at read-multiplexer gates
-# (AND2, AO21) 0 to 10 um behind factor bank 3's back edge, the last
-# bank of the factor row, which faces the notch and has no blockage
-# there (blocking the whole strip at placement cost 40 ps; route-6).
+# The placer puts read-multiplexer gates there, where half-perimeter
+# wire length sees a short distance: on route-8's placement 194 read-bus
+# cells stood behind factor bank 3, the last bank of the factor row,
+# which faces the notch and has no soft blockage (blocking the whole
+# strip at placement cost 40 ps; route-6), and 32 behind channel bank
+# 0, whose soft blockage binds the global placer only. Routed, 56 of
+# the 66 bits over 1.3 times their Manhattan distance ended at such
+# gates, the worst at 4.52 (runs/route_9.rst, section 2).
 #
 # Each bank read-data bit is followed through repeaters to its final
 # loads. A repeater or final load whose centre lies in any bank's back
@@ -23,7 +28,9 @@
 # interior (below the factor row, above the channel row), at the same
 # x, and legalized there. Hard placement blockages over every back
 # keep the legalizer from putting it back; they are removed after
-# legalization.
+# legalization. Taken out at placement, the cells are timed and
+# repaired where they stand and the first route follows them; each
+# later stage that may add or move such a cell takes it out again.
 
 # Backs of all bank macros: list of {xmin ymin xmax ymax inner_edge}
 # in database units, inner_edge being "south" or "north". rows lists
@@ -225,4 +232,25 @@ proc bus_loads_legalize {block moved} {
     error "bus_loads: $left moved cells are behind a bank after legalization"
   }
   puts "BUS every moved cell is outside the bank backs"
+}
+
+# Rows of the bank macros from the floorplan's outline (outline.tcl):
+# the factor row from the west edge to the middle of the die, the
+# channel row from the middle to the east edge. Moves and legalizes;
+# returns the moved cells.
+proc bus_loads_mend {block} {
+  global build
+  source $build/outline.tcl
+  set rows [list [list fakeram_256x128 0 [expr {$outline_width / 2.0}]] \
+                 [list fakeram_256x64 [expr {$outline_width / 2.0}] $outline_width]]
+  set moved [bus_loads_move $block $rows]
+  if {[dict size $moved] > 0} {
+    bus_loads_legalize $block $moved
+  } else {
+    global bus_blockages
+    foreach blockage $bus_blockages {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  return $moved
 }

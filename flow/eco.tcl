@@ -428,6 +428,14 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Before routing, the repairs above may put bank read-bus repeaters or
+# loads behind a bank (bus_loads.tcl); the routed ECO
+# (eco_routed.tcl) takes them out after its leaf splits instead
+if {$eco_at eq "cts"} {
+  source $project/flow/bus_loads.tcl
+  bus_loads_mend $block
+}
 check_placement -verbose
 
 # Nets whose pins changed, or whose cells were added, resized or moved

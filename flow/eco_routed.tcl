@@ -177,11 +177,7 @@ foreach inst $locked {
 # the centres of their registers, some of which lie there (DPL-0036 on
 # four of them when both were legalized together, runs/eco_7.rst).
 source $project/flow/bus_loads.tcl
-source $build/outline.tcl
-set bus_rows [list [list fakeram_256x128 0 [expr {$outline_width / 2.0}]] \
-                   [list fakeram_256x64 [expr {$outline_width / 2.0}] $outline_width]]
-set bus_moved [bus_loads_move $block $bus_rows]
-bus_loads_legalize $block $bus_moved
+set bus_moved [bus_loads_mend $block]
 dict for {name inst} $bus_moved {
   dict set leaf_touched $name $inst
 }

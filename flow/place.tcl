@@ -49,6 +49,13 @@ if {[catch {detailed_placement} message]} {
   write_db $build/5_place_failed.odb
   error $message
 }
+
+# Bank read-bus repeaters and loads out from behind the banks
+# (bus_loads.tcl), so that timing, repair and the first route see them
+# where they stay
+source $project/flow/bus_loads.tcl
+bus_loads_mend $block
+
 check_placement -verbose
 global_connect
 

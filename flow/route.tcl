@@ -79,6 +79,10 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+# Bank read-bus repeaters and loads that the repairs put behind a bank
+# (bus_loads.tcl)
+source $project/flow/bus_loads.tcl
+bus_loads_mend $block
 global_connect
 # The hold buffers and resized cells that the repairs add can leave
 # some global-routing cells over capacity (route-4 stopped here with

@@ -311,6 +311,16 @@ that decided something have a record of their own below the table.
      - -13.6 (flow, FF, 8_final, before the routed ECO)
      - none
      - 0 markers (2 h 49 min at 14 threads with extraction)
+   * - route-10
+     - 0b8a182, flow of 3c561a6 (bus-load move at every stage that places cells), box of RTL freeze, from an empty build folder
+     - 10_final; sign-off run stopped before a verdict, hold ECO not converged in routing (runs/route_10.rst)
+     - 115,968 (SLVT count's total)
+     - not read
+     - -72.0 (flow, SS, 10_final, core_rst_n to chan_ready); register paths +0.75
+     - -0.150
+     - -14.6 (flow, FF, 10_final)
+     - none
+     - 0 markers (1 h 05 min of routing at 14 threads; the ECO's route 1 h 15 min)
 
 From place-5 to rebuild-6 the outline was derived from the netlist at
 each clean build, and route-7 takes the box of RTL freeze (327.024 x 204.66 um, runs/rtl_freeze.rst). Place-5 moved a first
@@ -355,6 +365,7 @@ Records:
 - :doc:`route_7`
 - :doc:`route_8`
 - :doc:`route_9`
+- :doc:`route_10`
 - :doc:`function_3`
 - :doc:`place_profile`
 - :doc:`own_checks`

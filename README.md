@@ -34,13 +34,18 @@ miss, and the bank read-bus length that the project's own check fails.
 The figures below come from that run, made with the files of commit
 ef11921.
 
-The committed flow differs from route-8's in one step: the routed ECO
-moves the bank read buses' loads out of the banks' backs
-(flow/bus_loads.tcl). Its layout, run route-9, was started from an
-empty build folder on 2026-12-29 and had not finished its routed ECO's
-detailed route when this README was written (runs/route_9.rst), so the
-current flow has no routed layout yet, no sign-off run, and none of its
-figures stand in the table.
+The committed flow differs from route-8's in one step: every stage that
+places cells (placement, the repair before routing, the repair at
+global routing and the routed ECO) moves the bank read buses' repeaters
+and loads out of the banks' backs (flow/bus_loads.tcl). Its layout, run
+route-10, was built from an empty build folder by the flow of commit
+3c561a6 on 2026-12-30 to 10_final (runs/route_10.rst). Its bank read
+buses pass the project's check at the 3.724 that their miss was first
+listed with (worst 1.674), but its 10_final misses hold at FF at one
+register input (-14.6 ps in the flow's timing), a hold ECO on it did
+not converge in detailed routing, and its sign-off run was stopped
+before a verdict. So route-8 stays the layout of record, and the table
+gives route-8's figures except where it names route-10.
 
 ## Targets and results
 
@@ -59,7 +64,7 @@ ran in the same command on the same database.
 | Slew | 320 ps (Liberty limit) | passes at every corner in both modes (worst 317.0 ps at FF, 308.5 ps at SS) | signoff electrical, route-8 10_final |
 | Throughput | one tone-symbol every 32 cycles | 32.0000 cycles (bench_tone_symbol_cycles, mean per accepted tone-symbol after the first 16) | bench, test=workload |
 | STATUS lag | 9 core_clk + 12 cfg_clk periods (57 ns) | 43.87 ns worst over the status_resets sweeps | bench, test=status_resets |
-| Function | bit-exact to the model | 12 of 12 bench runs (16 items); gate simulation on route-8's synthesized and final netlists passed with the bench before test=stalls gained its opening pause (see Open) | bench, `make test` at ee1fbee; gatesim, route-8 10_final |
+| Function | bit-exact to the model | 12 of 12 bench runs (16 items); gate simulation of this bench on route-10's synthesized and 10_final netlists passes (24 of 24 items, `signoff run --only gatesim` on 2026-12-30) | bench, `make test` at ee1fbee; gatesim, route-10 10_final |
 | Coverage | 90% of lines and branches | 98.7% of lines, 98.2% of branches | coverage, `make test` at ee1fbee |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 in control; two survivors (gram_array.v:189 reset stuck at 1, solve_forward.v:133 pc bit 4 stuck at 1); the inverted drain condition at gram_array.v:210, outside the draw, fails test=stalls (runs/function_3.rst) | mutants, `make test` at ee1fbee |
 | Equivalence | final netlist against synthesis and RTL | equiv and rtl pass | equiv, rtl, route-8 10_final |
@@ -73,7 +78,7 @@ ran in the same command on the same database.
 | SLVT share | at most 35% of instances | 5.42% | check_slvt, route-8 |
 | Scan | eight chains, balanced within 10% | 8 chains of 1,658 to 1,661 flops; the scan flush passes (0 of 779 shifted bits wrong) on 10_final's netlist | check_floorplan; scan_flush, route-8 |
 | Static IR drop | 3% per rail | 1.18% on VDD, 1.29% on VSS (9.05 mV); 82.65 mW in the workload | signoff ir and power |
-| Bank bus length | 1.3 x Manhattan | 5 of 8 buses over, worst 4.419 (factor bank 3's rd_out[111]) (pending) | check_bus_length, route-8 |
+| Bank bus length | 1.3 x Manhattan | route-8: 5 of 8 buses over, worst 4.419 (factor bank 3's rd_out[111]) (pending); route-10, not signed off: 5 of 8 over, 32 bits, worst 1.674 (factor bank 1's rd_out[55]) | check_bus_length, route-8 10_final; route-10 10_final |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written; one Liberty view per corner, each in its own session; the abstract LEF leaves the notch free; check_views passes | make views, scripts/check_views.py |
 
 ## What is closed and what is open
@@ -96,7 +101,9 @@ Closed:
   repairs found on earlier routed layouts (6_3_fix), a clock buffer
   beside each SRAM clock pin ahead of global routing, global and
   detailed routing on M2 to M7 to zero markers, fill, DEF and GDS, the
-  routed ECO with its split clock leaves (make eco), flavour swaps in
+  routed ECO with its split clock leaves (make eco), the bank read-bus
+  loads kept out of the banks' backs at every stage that places cells
+  (flow/bus_loads.tcl), flavour swaps in
   timed rounds (10_final), and the hand-off views (Liberty at each
   corner, each in a session of its own, and the abstract LEF).
 - Every sign-off item but the reset-to-port bounds passes on route-8's
@@ -106,8 +113,10 @@ Closed:
 - Route-8's layout rebuilds from the files of commit ef11921: it was
   built from an empty build folder twice, on two build machines, with
   the same figures at every stage (runs/route_8.rst), and its stages up
-  to 8_final a third time by the current flow, again with the same
-  figures (run route-9, runs/route_9.rst, section 1).
+  to 8_final a third time by the flow of commit 5dd4817, again with the
+  same figures (run route-9, runs/route_9.rst, section 1). The current
+  flow's layout, route-10, was built once, from an empty build folder
+  (runs/route_10.rst).
 - CI (`.ci/run`) passes with HOME unset: on a fresh clone of commit
   7141173 on 2026-12-30, with nothing else running (2,197 s).
 
@@ -129,19 +138,31 @@ Open:
   interface changes (runs/route_8.rst, section 9). flow/eco_vt.tcl
   judges its swaps without these paths.
 - The read buses of five of the eight banks exceed 1.3 times their
-  Manhattan distance (worst 4.419, factor bank 3's rd_out[111], on
-  route-8's 10_final; the project's own check, listed in
-  signoff/pending). That is worse than the 3.724 of eco-6 that the miss
-  was listed with before. On route-8's 8_final, rebuilt, 56 of the 66
-  bits over 1.3 end at read-multiplexer gates behind factor bank 3, the
-  one factor-bank back without a soft blockage, and the routes reach
-  them round the bank's south end from its pin channel; the worst bits
-  are upper bits whose gates stand level with their pins, 30 to 36 um
-  up the bank (runs/route_9.rst, section 2). Blocking that strip at
-  placement cost 40 ps and a hold miss (runs/route_6.rst). The flow's
-  routed ECO now moves those cells out of the banks' backs
-  (flow/bus_loads.tcl; run eco-7 reached a worst of 1.936 with it at
-  its 9_eco, runs/eco_7.rst); its layout, route-9, is not finished.
+  Manhattan distance. On route-8's 10_final, the layout of record, the
+  worst is 4.419 (factor bank 3's rd_out[111]; the project's own check,
+  listed in signoff/pending), worse than the 3.724 of eco-6 that the
+  miss was listed with before: its long bits end at read-multiplexer
+  gates behind factor bank 3 and go round the bank
+  (runs/route_9.rst, section 2). The flow now keeps those cells out of
+  the banks' backs from placement on; on route-10's 10_final the check
+  at 3.724 passes (worst 1.674, 32 bits over 1.3 where route-8's
+  8_final had 66), and the long bits left run 45 to 110 um from the
+  factor banks' pins to the multiplexer below factor bank 3 at 1.5 to
+  1.7 times that distance (runs/route_10.rst, section 7). Route-10 is
+  not signed off, so the pending figure stays route-8's.
+- Route-10's 10_final misses hold at FF at one register input, factor
+  bank 0's write-data wdata[82] scan input (-14.6 ps in the flow's
+  timing; register setup +0.75 ps at SS), which the flavour swaps
+  cannot mend. eco/eco_hold.tcl, which puts a buffer in front of such
+  an input and routes only the changed nets, ran twice on route-10's
+  10_final as a make stage of its own (11_hold, not committed); as
+  committed at 2aebbc1 it runs by hand, outside the flow and CI, as its
+  header says. Both times the
+  detailed router counted hundreds of markers (765 after its first
+  pass) on a layout whose route had ended with none, and was stopped.
+  The cause was not read (runs/route_10.rst, section 6). Route-10's
+  sign-off run was stopped before a verdict, to free memory for that
+  route.
 - Register paths pass setup with 3.9 ps at SS and hold with 4.2 ps at
   FF: the routed ECO's second route takes back much of its repair's
   estimate, and the flavour swaps make up the rest (runs/route_8.rst,
@@ -167,10 +188,6 @@ Open:
 - The design is about twice the planned 50,000 cells, at the smallest
   Gram array (GRAM_ELEMENTS = 2). The multipliers of the lanes and the
   factor pipeline dominate.
-- Gate simulation has not run the bench as it stands. test=stalls
-  gained its opening pause at commit ee1fbee, after route-8's sign-off
-  run, whose gate simulation passed on its synthesized and final
-  netlists with the earlier bench; no netlist was built since.
 - The output carries no slot number (design review S4), and a reciprocal
   can saturate beside an exponent step (S2).
 - CI takes about half an hour, over its 20-minute aim: 2,197 s on a
@@ -199,10 +216,11 @@ of its own; signoff's clocks check judges clock-pin slew.
 | `scripts/run_bench.sh` | The twelve bench runs in Verilator without signoff |
 | `.ci/run` | What CI runs on every landing (`make test`, `make ci-flow`, `make feed-points`, `make test-early`) |
 
-`make signoff` runs outside CI. From an empty build folder, route-8's
-rebuild took 2 h 18 min to 8_final and 1 h 53 min more to 10_final on
-2026-12-29 (15 cores, 47 GB; detailed routing twice, 1 h 20 min and
-1 h 40 min), and the sign-off run with the views and own checks took
+`make signoff` runs outside CI. From an empty build folder, route-10
+took 2 h 15 min to 8_final and 1 h 33 min more to 10_final on
+2026-12-30 at 14 threads (15 cores, 47 GB; detailed routing twice,
+1 h 10 min and 1 h 20 min with extraction, runs/route_10.rst); on
+route-8's rebuild the sign-off run with the views and own checks took
 40 minutes (runs/route_8.rst, section 8). CI itself took 2,197 s on
 commit 7141173, most of it timing-driven global placement, which is over
 its 20-minute aim (see Open).
